@@ -1,0 +1,146 @@
+.. ======================================================================
+.. design_review.rst       findings against the plan and their cover
+.. ======================================================================
+
+====================
+Design Review Record
+====================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone.
+Each review worked concrete cases through the plan and reported only faults
+that it could show with a failing case. The findings and their fixes are
+listed in the following table. Severity is S (serious) or M (minor). The last
+column names the test or run that covers the finding and its state at the
+commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 30 32
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - 1
+     - The divider flop cleared synchronously stops ``hclk`` during the lane
+       reset, so the ``hclk`` flops never take a reset value and
+       ``afe_pi`` goes unknown at the first update.
+     - S
+     - Divider cleared asynchronously and released first. The ``hclk`` logic
+       has its own ``reset_sync``, released on the third ``hclk`` edge, and
+       the window counter is released from it. Clock-gate enables forced on
+       in reset (specification 3.3).
+     - Bench run ``test=resets`` (every lane reset in mid-traffic, at the
+       minimum length, from a random start); four-state reset simulation
+       (open until it runs on the netlist).
+   * - 2
+     - Insertion delay not split between levels: a partition built to
+       350 ps behind the top's clock mux lands at 410 to 470 ps flat.
+     - S
+     - 100 ps from the top port to the partition pin, 250 ps (``lclk``) and
+       320 ps (``hclk``) in the partition. The top's lane registers are built
+       to the partition's flat mean.
+     - Insertion and skew script, flat, after each clock-tree build (open:
+       no clock tree yet).
+   * - 3
+     - The partition outline sized at synthesis routes at 63 to 72%
+       utilization.
+     - S
+     - Core = (synthesized area + 0.073 um2 a flop) x 1.15 / 0.54.
+     - Floorplan check of the placed partition in CI.
+   * - 4
+     - A shared 40 um bump array given to sign-off as points cannot meet a
+       3% drop.
+     - S
+     - Bumps at most 40 um apart for each rail, given as pad footprints on
+       the M9 straps; M5 straps over the SRAM pins; 0.6% in the partition
+       and 2.4% in the top.
+     - Sign-off ``ir`` at both levels (open: no routed design yet).
+   * - 5
+     - The flow repairs against one SDC, so with ``scan_en`` held no shift
+       path gets hold repair.
+     - S
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, with each
+       functional clock and ``sclk`` exclusive behind their clock mux.
+     - Flow SDC from the first run; sign-off hold in ``shift`` at FF (open).
+   * - 6
+     - The innovation variance has no floor, so after reset or idle windows
+       the normalized gain overflows and the first window wraps ``afe_pi``.
+     - S
+     - Variance resets to ``VINIT``, the reciprocal input is clamped at
+       ``VFLOOR``, and every step saturates at 14 bits.
+     - Bench run ``test=floor`` against the scoreboard; model vectors.
+   * - 7
+     - The ``fclk`` tree adds 373 to 416 ps at SS against 350 ps.
+     - M
+     - Low-Vt ``BUFx12f`` on M6 and M7 with clock wire RC of those layers.
+     - Insertion script after the top's first clock tree (open).
+   * - 8
+     - Over the SRAMs only M6 is free, and the bus and register wires fill
+       71% of its tracks.
+     - M
+     - Band raised to about 56 um with an M4 corridor of about 14 um above
+       the monitor SRAMs, and no M6 straps where the bus runs.
+     - Top global-route overflow and congestion map (open).
+   * - 9
+     - A reacquire late in a window misses the read already issued, so the
+       next update runs on a tracking gain.
+     - M
+     - The reacquire issues the entry-0 read at once, and the window from
+       which step 0 applies is specified (specification 4.7).
+     - Bench run ``test=collide``, a reacquire in each cycle of a window.
+   * - 10
+     - A coefficient load over several register writes can mix segments.
+     - M
+     - Shadow registers committed together at a snapshot edge.
+     - Bench run ``test=collide``, coefficient load under traffic.
+
+2. Second Review
+================
+
+A second reading of the plan against the requirements gave the cases in the
+following table. Nothing was run for them before the fixes were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 30 32
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - 11
+     - The shift sign-off SDC holds ``scan_en`` at 1, so an ``ICGx1`` passes
+       no edge in OpenSTA and two scan flops behind one gate have no shift
+       hold check at sign-off.
+     - S
+     - The sign-off ``shift`` SDC holds only ``test_mode`` by case analysis
+       and leaves ``scan_en`` free.
+     - ``constraints/*.shift.sdc``; the flat timing script fails if a scan
+       flop has no ``sclk`` (open until the script runs).
+   * - 12
+     - An asynchronous reset assertion reaches the SRAM address and enable
+       flops at different times around a clock edge and writes a stray
+       entry.
+     - S
+     - A third synchronizer stage with no asynchronous clear drives every
+       synchronous reset, so assertion is also timed (specification 3.2).
+     - Sign-off timing of the reset paths; bench run ``test=resets``.
+   * - 13
+     - A lane reset clears the read data that the register port is about to
+       capture, and ``reg_rst_n`` clears address and data that the lane
+       still uses.
+     - S
+     - The handshake's address, write-data and read-data registers have no
+       reset and load only for a new request or response.
+     - Bench run ``test=resets``, a reset in each cycle of a transfer.
+   * - 14
+     - The neighbor's bus loses the first two words after ``fab_rst_n``.
+     - S
+     - No reset on the 1,088 data flops of the bus (specification 3.4).
+     - Bench run ``test=resets``, words across ``fab_rst_n``.

@@ -1,0 +1,481 @@
+.. ======================================================================
+.. specification.rst       quad CDR and baseline tracker specification
+.. ======================================================================
+
+==============================================
+Quad CDR and Baseline Tracker: Specification
+==============================================
+
+1. Design
+=========
+
+The block recovers the sampling phase and tracks the baseline and the DFE
+tap 1 of four receive lanes of a 106.25 Gb/s PAM4 long-reach serdes. Each
+lane delivers 48 PAM4 decisions and 48 slicer errors on every cycle of its
+1.107 GHz lane clock. From these the lane forms a Mueller-Muller timing error
+and baseline and tap-1 error correlations, sums them over an update window of
+8 lane-clock cycles (384 symbols), and runs a four-state Kalman update that
+drives the phase-interpolator code and the baseline and tap trims.
+
+The block is built in ASAP7 as two levels. The lane partition ``cdr_lane`` is
+hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top
+``cdr_quad`` holds the four partitions, a monitor SRAM and a gain-table SRAM
+for each lane, the register port, and the pipeline of the neighbor's bus.
+
+The sizes planned for the two levels are given in the following table.
+
+============  ======================  ==========================================
+Level         Instances (estimate)    Macros
+============  ======================  ==========================================
+cdr_lane      27,000                  none
+cdr_quad      14,000 of own logic     4 x fakeram_256x64, 4 x fakeram7_128x64,
+                                      4 x cdr_lane
+============  ======================  ==========================================
+
+The ports, registers and the outcome of every collision are specified in the
+interface document. This document specifies the data path, its arithmetic
+and timing, the clocks and resets, the floorplan and the test structures.
+
+2. Clocks
+=========
+
+The clocks are listed in the following table. The half-rate clock of a lane
+is named ``hclk`` because ``lclk2`` is the top's clock port of lane 2.
+
+==========  ==========================================  ========  ==========  =============================
+Clock       Source                                      Period    Setup unc.  Relation
+==========  ==========================================  ========  ==========  =============================
+lclk0-3     top ports, south edge                       903 ps    27.1 ps     asynchronous to all others
+lclk        partition port, south edge                  903 ps    27.1 ps     the lane's clock in cdr_lane
+hclk        lclk divided by two in the partition        1,806 ps  54.2 ps     synchronous to lclk
+fclk        top port, north edge                        1,000 ps  30 ps       asynchronous
+rclk        top port, north edge                        10 ns     300 ps      asynchronous
+sclk        scan_clk at the top, lclk at the partition  10 ns     300 ps      shift mode only
+==========  ==========================================  ========  ==========  =============================
+
+Hold uncertainty is 8 ps on every clock. Timing uses 5% OCV derates, early
+and late, on cells and nets, and 10% on the SRAMs, which have a typical view
+only.
+
+``hclk`` is the output of the divider wrapper ``clock_div2``, clocked by
+``lclk``. Its rising edges coincide with every second rising edge of
+``lclk``. Paths between ``lclk`` and ``hclk`` are timed in both directions.
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
+In ``shift``, ``test_mode`` is 1 and one clock, ``sclk``, reaches every
+register: it enters at ``scan_clk`` and passes the clock mux (wrapper
+``clock_mux``) at the root of each of ``lclk0``-``lclk3``, ``fclk`` and
+``rclk``. Inside the partition, ``test_mode`` makes ``clock_div2`` pass
+``lclk`` undivided onto the ``hclk`` tree.
+
+3. Resets
+=========
+
+3.1 Reset ports
+---------------
+
+Each clock domain has its own active-low reset port, listed in the following
+table.
+
+=============  ===========================================  ====================
+Port           Domain                                       Minimum length
+=============  ===========================================  ====================
+l0_rst_n-3     lane i: partition lclk and hclk logic, and   4 lclk cycles
+               the top's logic on lclk i
+fab_rst_n      fclk                                         none (see 3.4)
+reg_rst_n      rclk                                         4 rclk cycles
+rst_n          partition port, driven by l<i>_rst_n         4 lclk cycles
+=============  ===========================================  ====================
+
+Every clock must run while its reset is asserted and for 12 cycles after
+its release. A reset can be asserted at any time and is released
+synchronously inside the block.
+
+3.2 Synchronizers
+-----------------
+
+A reset port enters a reset synchronizer (wrapper ``reset_sync``) of three
+flip-flops. The first two are cleared asynchronously by the port and form
+the usual release synchronizer. The third has no asynchronous clear. It
+drives every synchronous reset of its domain, so that both assertion and
+release of the domain's reset happen on a clock edge and are timed. An
+asynchronous assertion that arrived at all flip-flops of a domain at
+different times could leave an SRAM's address and write enable from
+different requests.
+
+The synchronizer flip-flops are not scan flip-flops. Every other flip-flop
+that has a reset resets synchronously from its domain's third stage, because
+ASAP7 scan flip-flops have no asynchronous reset. Clock-gate enables are
+forced on while their domain is in reset, so that reset values are loaded.
+
+3.3 Lane reset
+--------------
+
+The ``clock_div2`` flip-flop is the one other exception. It is a non-scan
+flip-flop cleared asynchronously by the second stage of the lane's ``lclk``
+synchronizer, so ``hclk`` stops while the lane is in reset and starts as soon
+as that stage releases. The ``hclk`` logic has its own ``reset_sync``,
+cleared by the same second stage and clocked by ``hclk``. Its third stage
+asserts the ``hclk`` logic's synchronous reset on the first ``hclk`` edges
+after the divider restarts, and releases it on the third.
+
+Let k0 be the first ``lclk`` rising edge after ``rst_n`` rises. The release
+sequence is shown in the following table.
+
+==========  =================================================================
+lclk edge   Event
+==========  =================================================================
+k0          lclk synchronizer stage 1 released
+k0+1        stage 2 released; the divider is released
+k0+2        stage 3 released; first ``hclk`` rising edge
+k0+3        first edge at which ``lclk`` logic runs
+k0+6        ``hclk`` synchronizer stage 3 released
+k0+8        first edge at which ``hclk`` logic runs; phase 0 of window 0
+==========  =================================================================
+
+The window phase counter of ``window_acc`` is released from the ``hclk``
+synchronizer's third stage, so that every window starts on an ``hclk`` edge.
+Slicer words captured before edge k0+8 belong to no window and are
+discarded.
+
+The partition's ``cfg_`` port gives no acknowledge while the ``lclk`` logic is
+in reset. Every partition output port holds its reset value until the first
+update after reset.
+
+3.4 Reset of the neighbor's bus
+-------------------------------
+
+The neighbor's bus has no control state. Its 1,088 data flip-flops have no
+reset, so the bus keeps its fixed latency of two ``fclk`` cycles through
+``fab_rst_n`` and after it, and no word is lost at its release. ``fab_rst_n``
+is therefore not connected to any logic. It is kept as a port so that the
+chip's reset plan is the same for every quad.
+
+3.5 Effect of a reset on other domains
+--------------------------------------
+
+The effect of each reset on the ports of the other domains is specified in
+the interface document, section 6.
+
+4. Lane Data Path
+=================
+
+4.1 Slicer word
+---------------
+
+A slicer word holds ``N`` = ``DET_POSITIONS`` detector positions, with
+N = 48 in this design (24 to 48 are accepted). Position k = 0 is the earliest
+symbol of the word. Each of the 48 positions of the port carries a decision
+and an error:
+
+* ``slc_dec[2k+1:2k]``: PAM4 decision code c, taken as the level
+  D = 2c - 3 (code 0 = -3, 1 = -1, 2 = +1, 3 = +3)
+* ``slc_err[6k+5:6k]``: slicer error e, two's complement, -32 to +31
+* ``slc_vld``: the word is valid
+
+The port register ``slicer_in`` loads a word only when ``slc_vld`` is 1 and
+otherwise holds the last valid word. Only valid words contribute to the
+window sums. The previous symbol of position 0 is position 47 of the
+previous valid word. After a lane reset it is taken as code 0 with error 0.
+With N below 48, positions N to 47 are not used, and position 0 still takes
+position 47 of the previous word as its previous symbol.
+
+4.2 Detectors
+-------------
+
+For each valid word the three detectors form the sums below, over
+k = 0 to N-1, with (D(-1), e(-1)) the previous symbol:
+
+* tap-1 product: a(k) = e(k) * D(k-1)
+* Mueller-Muller term: t(k) = e(k) * D(k-1) - e(k-1) * D(k)
+* TED sum: T = sum of t(k), signed, 15 bits (|T| <= 48 x 189 = 9,072)
+* tap-1 sum: A = sum of a(k), signed, 14 bits (|A| <= 48 x 96 = 4,608)
+* baseline sum: B = sum of e(k), signed, 12 bits (|B| <= 48 x 32 = 1,536)
+
+``ted_mm`` forms the products a(k) and e(k-1) D(k) and the TED sum,
+``corr_tap1`` sums the products a(k) that ``ted_mm`` shares with it, and
+``corr_baseline`` sums the errors. The sums are exact. The three trees take
+three ``lclk`` cycles after the port register.
+
+4.3 Windows
+-----------
+
+A window is 8 consecutive ``lclk`` capture edges, window phases 0 to 7.
+Window 0 starts at edge k0+8 (section 3.3). ``window_acc`` sums the per-word
+sums over the words captured in the window's 8 edges:
+
+* Zp = sum of T, 18 bits signed
+* Zb = sum of B, 15 bits signed
+* Zt = sum of A, 17 bits signed
+
+The window sums are exact, so no detector or window stage loses a bit
+(section 5).
+
+4.4 Innovation variance
+-----------------------
+
+``innov_var`` keeps a variance estimate V for each channel c of p (Zp), b
+(Zb) and t (Zt). V is 23 bits unsigned. With q = floor(Z * Z / 1024) and
+``>>>`` an arithmetic shift right (rounding toward minus infinity)::
+
+    V(0)   = VINIT_c
+    V(w+1) = V(w) + ((q(w) - V(w)) >>> alpha)
+
+where ``alpha`` is ``CTRL.VAR_SHIFT`` (0 to 7) and the difference is taken
+in 25 bits. q fits in 23 bits because |Zp| <= 72,576. A reacquire (section
+4.7) replaces V(w-1) of the window at which it applies by ``VINIT_c``.
+
+4.5 Reciprocal
+--------------
+
+``recip_pq`` evaluates y / 2^p = 2^15 / X for each channel, with
+X = max(V, VFLOOR_c, 1), by a loadable piecewise-quadratic approximation of
+1/m over 16 segments of the mantissa m in [1, 2) ("Optimizing Hardware
+Function Evaluation", section 1.3)::
+
+    p    = floor(log2 X)                       0 to 22
+    F    = (X << (22 - p)) mod 2^22            fraction of the mantissa
+    seg  = F[21:18]                            segment, 0 to 15
+    t    = F[17:6]                             12 bits, in the segment
+    tsq  = floor(t * t / 4096)                 12 bits
+    y    = c0[seg] + ((c1[seg] * t) >>> 12) + floor(c2[seg] * tsq / 4096)
+
+and y is saturated to 0 to 65,535. The coefficients are c0 (16 bits
+unsigned), c1 (12 bits signed) and c2 (8 bits unsigned), with y close to
+2^15 / m. Their reset values are the least-squares fit of each segment
+generated by ``model/recip_coef.py``. They are loaded through the lane
+registers into shadow registers, and copied to the active set, all
+together, at the gain snapshot edge that follows a write of
+``CTRL.COEF_COMMIT``.
+
+4.6 Gains and state update
+--------------------------
+
+The gain word G of the gain table holds four unsigned 16-bit gains:
+``g_phase`` [15:0], ``g_freq`` [31:16], ``g_base`` [47:32] and
+``g_tap`` [63:48]. The normalized gain of each state is::
+
+    k = floor(g * y_c / 65536)                 16 bits unsigned
+
+with channel c = p for ``g_phase`` and ``g_freq``, b for ``g_base``, t for
+``g_tap``. The gain of window w, K(w), uses the gain word, the coefficients
+and the variance V(w-1) as they stand at the gain snapshot edge of window w
+(phase 4 of window w), that is the variance known at the start of window w.
+V(-1) is VINIT. The reciprocal and the normalization therefore run while
+window w is still being summed, and stay out of the loop.
+
+The update of window w, with sat14 a saturation to -8,192 to +8,191::
+
+    dp = sat14((k_phase * Zp) >>> (p_p + 2))
+    df = sat14((k_freq  * Zp) >>> (p_p + 2))
+    db = sat14((k_base  * Zb) >>> (p_b + 2))
+    dh = sat14((k_tap   * Zt) >>> (p_t + 2))
+
+    phase' = (phase + dp + (freq >>> 4)) mod 2^20      20 bits unsigned
+    freq'  = sat20(freq + df)                          20 bits signed
+    base'  = sat16(base - db)                          16 bits signed
+    tap'   = sat16(tap - dh)                           16 bits signed
+
+where the right-hand sides use the states before the update. The step dp is
+bounded by sat14, so the first window after a reset or after a run of
+error-free windows moves the interpolator by at most 2 codes plus the
+frequency term. With ``CTRL.HOLD`` at 1 the states keep their values, while
+the variance and the schedule go on. The states reset to 0.
+
+The phase interpolator turns through 256 codes per unit interval, so the
+phase state wraps modulo 2^20. The frequency, baseline and tap states
+saturate.
+
+4.7 Gain schedule
+-----------------
+
+``gain_sched`` reads the gain table through the top's gain SRAM. The entry
+of window w is read at phase 0 of window w (``gt_ce`` and ``gt_addr`` leave
+the partition's port register on that edge), the read data enters the
+partition's ``gt_rdata`` port register at phase 2, and the gain snapshot
+takes it at phase 4. The entry read for window 0 is 0, and the entry of each
+following window is min(previous + 1, ``SCHED_END``), so the schedule
+advances once per update up to its programmed end.
+
+A write of 1 to ``CTRL.REACQ`` restarts the schedule. Let the write be
+accepted by ``lane_regs`` at window phase q of window n. The entry-0 read is
+issued at once, on the next edge. Step 0 applies from the first window whose
+gain snapshot edge comes at least four ``lclk`` edges after the accepting
+edge: window n for q = 0, window n+1 for q = 1 to 7. The steps of the
+following windows are 1, 2 and so on, up to ``SCHED_END``. The variance of
+every channel restarts from ``VINIT_c`` at that same snapshot (section 4.4).
+The states are not changed.
+
+4.8 Code mapping and loop latency
+---------------------------------
+
+The outputs are ``afe_pi`` = phase[19:12], ``afe_bl`` = base[15:8] and
+``afe_tap`` = tap[15:8], the last two in two's complement. They change once
+a window, at a fixed edge.
+
+The loop latency is counted in ``lclk`` cycles from the edge C that captures
+the last slicer word of window w in the port register, counted as cycle 1,
+to the edge that loads the update of window w into the ``afe_`` port
+registers. Its budget is shown in the following table.
+
+=======================================================  ==========  ===========
+Step                                                     Cycles      Edge
+=======================================================  ==========  ===========
+slicer port register                                     1           C
+products and compressor trees                            3           C+3
+window accumulation                                      1           C+4
+transfer to hclk (window end on an hclk edge)            1           C+5
+gain multiply (one hclk cycle)                           2           C+7
+state add and code mapping (one hclk cycle)              2           C+9
+transfer to lclk and the afe\_ port register             2           C+11
+Total (bound 20)                                         12
+=======================================================  ==========  ===========
+
+Edge C is phase 7 of window w. C+5 is phase 4 of window w+1, an ``hclk``
+edge, and the ``afe_`` registers load at phase 2 of window w+2. The state
+updates once per window of 8 ``lclk`` cycles. The testbench measures both
+figures on every window.
+
+4.9 Monitor
+-----------
+
+``mon_tap`` sends one 64-bit word on ``mon_data`` with ``mon_vld`` high for
+one cycle in each selected window. ``MON_CTRL.SRC`` selects the word and
+``MON_CTRL.DECIM`` selects every 2^DECIM-th window, counted from window 0.
+The words are given in the interface document, section 4.3.
+
+5. Word Widths and Error Budget
+===============================
+
+The widths of every stage are set by the error budget in the following
+table. The method is that of "Automatic bit-width minimization framework
+based on information theoretic degradation measures": a stage is kept exact
+wherever the exact width costs less than a rounding stage, and elsewhere the
+rounding noise of a stage is held below the quantization noise of the
+signal that enters it.
+
+=================  ==========  ===================================================
+Quantity           Width       Reason
+=================  ==========  ===================================================
+D(k), e(k)         3, 6        port format
+a(k)               8 signed    |e D| <= 96, exact
+t(k)               9 signed    <= 189, exact
+T, A, B            15, 14, 12  sums of 48, exact
+Zp, Zt, Zb         18, 17, 15  sums of 8 words, exact
+q                  23          Z^2 / 1024: the dropped bits lie 17 bits below
+                               the lock-time variance of about 35,000
+V                  23          holds q; alpha up to 7 adds no width
+t, tsq             12, 12      quadratic error 2^-16 of y
+c0, c1, c2         16, 12, 8   1/m to 15 bits over 16 segments
+y                  16          about 15 correct bits of 2^15 / m
+k                  16          gain word width
+dp .. dh           14 signed   step bound of 2 interpolator codes
+phase, freq        20, 20      4,096 counts an interpolator code
+base, tap          16, 16      8-bit trims with 8 bits of fraction
+=================  ==========  ===================================================
+
+The budget is computed by ``model/budget.py``, which measures the error of
+each rounding stage against the exact result over random and boundary
+inputs.
+
+6. Test Structures
+==================
+
+Scan flip-flops replace every flip-flop except those of the reset
+synchronizers and the divider. Each chain holds at most 400 flip-flops,
+counted across levels. The partition has 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), and the top has 64, each of which runs through one
+chain of one partition. Falling-edge flip-flops stand at the head of their
+chains, and a lockup latch (``DLLx1``) is placed where a chain changes clock
+tree or level. The scan ports stand in the RTL with their outputs tied low
+until the chains are stitched.
+
+Clock gates use ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with
+the test enable on ``scan_en``.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition core is sized for 54% utilization after scan insertion and
+placement, not at synthesis::
+
+    core area = (synthesized cell area + 0.073 um2 x flops) x 1.15 / 0.54
+
+The term 0.073 um2 is the area added by each swap of a flip-flop for its
+scan twin (SDFHx1), and the factor 1.15 allows for buffering and repair. The
+outline that this gives is recorded in the run records and in the README.
+
+The slicer pins run along the south edge in position order, so that the
+decision and error bits of each position enter below the column of the tree
+that uses them. The ``afe_`` pins and ``lclk`` sit at the middle of the
+south edge. The ``cfg_``, ``gt_``, ``mon_`` and scan pins are on the north
+edge, facing the top's lane logic. The trees reduce from the south edge
+northwards, and the ``hclk`` update logic sits in the north half. Signals
+route on M2 to M6. The power grid uses M1 rails and M5 and M6 straps, with
+the supply pins on M6.
+
+7.2 Top
+-------
+
+The four partitions are placed in a row along the south edge, lane 0 at the
+west, with channels of 10 um (at most 12 um). Above each partition lies a
+band about 56 um high that holds the lane's two SRAMs side by side and the
+top's logic of the lane. The SRAMs keep orientation R0 or MY, because their
+pins are M4 shapes on one side edge, and face the lane logic. The register
+port and the ``rclk`` side of the synchronizers sit at the north middle. The
+``nb_in`` flip-flops form a column at the west edge and the ``nb_out``
+flip-flops a column at the east edge. The 544 bus wires cross the band on M6
+over the SRAMs, which block M1 to M4, and on M4 in a corridor about 14 um
+high above the monitor SRAMs. The band carries no M6 power straps where the
+bus runs. Signals route on M2 to M7.
+
+The top adds M5 straps over the SRAMs' M4 supply pins and M7 to M9 straps
+over the whole die. It is fed from bumps on M9 at most 40 um apart for each
+rail, each given to sign-off as its pad footprint on the M9 straps. Each
+SRAM is counted at 4 mW. The static drop limit of 3% is shared as 0.6% in
+the partition and 2.4% in the top, because the drops of the two levels add.
+
+8. Clock Trees and Hold
+=======================
+
+The insertion delay targets are 350 ps for the lane clocks and ``fclk``,
+420 ps for ``hclk`` and 595 ps at the top's SRAMs, measured flat from the
+top port. Skew is at most 80 ps within a domain and level, and 100 ps
+across levels. The lane clock budget is split between the levels as shown
+in the following table.
+
+============================================================  ========  ========
+Segment                                                       lclk      hclk
+============================================================  ========  ========
+top port through ``clock_mux`` to the partition's lclk pin    100 ps    100 ps
+partition, from its lclk pin to its registers                 250 ps    320 ps
+flat, from the top port                                       350 ps    420 ps
+============================================================  ========  ========
+
+The top's lane registers are built to the partition's flat mean arrival.
+The ``fclk`` tree uses low-Vt ``BUFx12f`` buffers on M6 and M7.
+
+Hold is handled as follows for the four known risks.
+
+1. ``lclk`` to ``hclk``: the divider is clocked from the first ``lclk``
+   buffer, ahead of the tree, and the ``hclk`` tree is built to the mean
+   arrival of the ``lclk`` tree. The remaining skew is repaired on the
+   crossing paths.
+2. The neighbor's bus: the ``fclk`` port is at the north middle, and its
+   tree reaches both edge columns at the same latency. Hold on ``nb_in`` is
+   repaired with delay cells counted in the port class.
+3. SRAM pins: each SRAM's address, data and enables are registered next to
+   it on the falling edge of the lane clock, so the SRAM clock may arrive up
+   to 595 ps late without hold buffers, and setup keeps half a period plus
+   that latency.
+4. Scan shift: a lockup latch (``DLLx1``) is placed where a chain changes
+   clock tree or level, and chains are ordered by placement within a
+   domain. The flow repairs against one SDC in which ``scan_en`` and
+   ``test_mode`` are free, so shift paths get hold repair.
+
+The hold-buffer area must stay under 8% of the standard-cell area at each
+level, reported by endpoint class (crossing, macro pin, scan, port). At most
+35% of the instances may be SLVT cells.
