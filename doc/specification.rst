@@ -286,6 +286,13 @@ The phase interpolator turns through 256 codes per unit interval, so the
 phase state wraps modulo 2^20. The frequency, baseline and tap states
 saturate.
 
+The settings ``HOLD``, ``VAR_SHIFT``, ``VFLOOR_c`` and the active
+coefficients are taken at the gain snapshot edge of window w and apply to
+everything computed for window w: K(w), the update of window w and V(w+1).
+A write accepted at phase 0 to 3 of window n therefore applies from window
+n, and one accepted at phase 4 to 7 from window n+1. ``HOLD`` also stops
+the frequency term of the phase update.
+
 4.7 Gain schedule
 -----------------
 
