@@ -90,7 +90,10 @@ The register port is a four-phase handshake on ``rclk``. The host raises
 raises ``rp_ack`` when the access is complete, with ``rp_rdata`` valid while
 ``rp_ack`` is high (``rp_rdata`` is 0 after a write). The host then lowers
 ``rp_req``, and the block lowers ``rp_ack``. The host raises ``rp_req`` again
-only after it has seen ``rp_ack`` low. One access is in progress at a time.
+only after it has seen ``rp_ack`` low. One access is in progress at a time. ``rp_ack`` falls
+only after ``rp_req`` is low and the lane's own acknowledge has been seen
+low, and ``rp_rdata`` holds its value between accesses (0 after
+``reg_rst_n``).
 
 3.2 Address map
 ---------------
@@ -207,8 +210,11 @@ Address   Name          Access  Fields
 While ``ARM`` is 1, each monitor word is written to the monitor SRAM at the
 next entry, which then advances by one. With ``WRAP`` at 0, capture stops
 when entry 255 has been written and ``full`` is set. With ``WRAP`` at 1 the
-entry wraps to 0 and ``full`` is set at the first wrap. A write that sets
-``ARM`` from 0 to 1 clears the entry and ``full``.
+entry wraps to 0 and ``full`` is set at the first wrap. Capture runs while
+``ARM`` is 1 and either ``WRAP`` is 1 or ``full`` is 0. When capture stops
+full, the next entry reads 0 and ``full`` reads 1 (``MCAP_STATUS`` =
+0x100). A write that sets ``ARM`` from 0 to 1 clears the entry and
+``full``. A write of ``ARM`` = 1 while it is already 1 clears nothing.
 
 6. Collisions and Resets
 ========================
@@ -238,13 +244,16 @@ lane                                            the request still high and perfo
                                                 value after reset. A write to half 1 may then
                                                 find the holding register cleared.
 Lane reset after the lane has acknowledged      The access completes with the data read before
-                                                the reset. The lane's read-data register is not
-                                                reset.
+                                                the reset. The lane's read-data register and its
+                                                acknowledge flip-flop are not reset.
 reg_rst_n during an access                      The request is dropped. The lane completes an
-                                                access that it had already seen, or none. The
-                                                address and data registers of the handshake are
-                                                not reset, so the lane never sees them change
-                                                while the request is high.
+                                                access that it had already seen, or none, and
+                                                does not acknowledge an access whose request
+                                                fell. The address and data registers of the
+                                                handshake are not reset, so the lane never sees
+                                                them change while the request is high. The
+                                                register port raises no request to a lane whose
+                                                acknowledge is still high.
 Access in the first cycle after a reset ends    Accepted and performed normally.
 fab_rst_n at any time                           No effect on the neighbor's bus.
 ==============================================  ==================================================

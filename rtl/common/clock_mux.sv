@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------
+// clock_mux.sv            scan clock select at a clock root
+// ----------------------------------------------------------------------
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic sel,
+  output logic clk_out
+);
+
+  logic sel_n;
+
+  // The kit has no mux cell. The select is static in both modes, so an
+  // AO22 with an inverted select carries the clock without a glitch.
+  INVx1_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk_func),
+    .A2 (sel_n),
+    .B1 (clk_scan),
+    .B2 (sel),
+    .Y  (clk_out)
+  );
+
+endmodule

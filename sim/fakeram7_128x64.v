@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------
+// fakeram7_128x64.v       simulation model of the gain-table SRAM
+// ----------------------------------------------------------------------
+
+module fakeram7_128x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [6:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0] mem [0:127];
+
+  // Read before write, and no defined read data after an idle edge
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 64'bx;
+    end
+  end
+
+endmodule
