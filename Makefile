@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# Makefile                build, flow and checks of the quad CDR
+# ----------------------------------------------------------------------
+
+THREADS ?= 4
+DESIGN  ?= cdr_lane
+MUTANTS ?= 0
+
+export TMPDIR    := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all synth ci check-bench check-early clean
+
+all: synth
+
+# ======================================================================
+# Content stamps
+# ======================================================================
+
+# $(call stamp,NAME,FILES,TEXT) gives build/stamps/NAME, a file that is
+# rewritten only when the content of FILES or TEXT changes. A stage that
+# depends on it is redone on a change of content, never of date alone.
+STAMPS := build/stamps
+
+define stamp_script
+mkdir -p $(STAMPS); \
+{ printf '%s\n' '$(3)'; for file in $(2); do printf '%s\n' "$$file"; cat "$$file" 2>/dev/null || echo missing; done; } \
+  | sha256sum > $(STAMPS)/$(1).new; \
+if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); fi
+endef
+
+stamp = $(shell $(call stamp_script,$(1),$(2),$(3)))$(STAMPS)/$(1)
+
+# ======================================================================
+# Sources
+# ======================================================================
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LANE_FILES := $(call json_files,designs/cdr_lane.json)
+QUAD_FILES := $(call json_files,design.json)
+
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_SCRIPT := flow/synth/synth.tcl
+LCLK_PS      := 903
+
+build/cdr_lane/1_synth.v: SYNTH_FILES      = $(LANE_FILES)
+build/cdr_lane/1_synth.v: SYNTH_BLACKBOXES =
+build/cdr_lane/1_synth.v: $(call stamp,cdr_lane.synth,$(LANE_FILES) $(SYNTH_SCRIPT),$(LCLK_PS))
+
+build/cdr_quad/1_synth.v: SYNTH_FILES      = $(QUAD_FILES)
+build/cdr_quad/1_synth.v: SYNTH_BLACKBOXES = cdr_lane
+build/cdr_quad/1_synth.v: $(call stamp,cdr_quad.synth,$(QUAD_FILES) $(SYNTH_SCRIPT),$(LCLK_PS))
+
+build/%/1_synth.v:
+	mkdir -p build/$*/logs build/$*/reports
+	DESIGN=$* OUT_DIR=build/$* CLOCK_PERIOD_PS=$(LCLK_PS) \
+	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	  yosys -q -l build/$*/logs/1_synth.log -c $(SYNTH_SCRIPT) > /dev/null
+	cat build/$*/reports/synth_count.txt
+
+synth: build/$(DESIGN)/1_synth.v
+
+# ======================================================================
+# Sign-off checks of CI
+# ======================================================================
+
+comma := ,
+SIGNOFF_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+LEVELS         := cdr_lane cdr_quad
+
+check-bench: $(addprefix check-bench-,$(LEVELS))
+
+check-bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff_ci/$*
+
+check-early: check-early-cdr_lane check-early-cdr_quad
+
+# The partition is judged on its placed database, the top on its netlist.
+check-early-cdr_lane: build/cdr_lane/3_place.odb
+	signoff run signoff/cdr_lane.toml --early $< -j $(THREADS) --out build/signoff_ci/cdr_lane.early
+
+check-early-cdr_quad: build/cdr_quad/1_synth.v
+	signoff run signoff/cdr_quad.toml --early $< -j $(THREADS) --out build/signoff_ci/cdr_quad.early
+
+# Runs every check even after one fails, and fails if any did.
+ci:
+	$(MAKE) -k check-bench check-early check-floorplan
+
+clean:
+	rm -rf build/cdr_lane build/cdr_quad build/signoff_ci $(STAMPS)
+
+# ======================================================================
+# Physical stages
+# ======================================================================
+
+-include flow/pnr.mk

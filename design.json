@@ -1,0 +1,146 @@
+{
+  "top": "cdr_quad",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_div2.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/lane/recip_coef_pkg.sv",
+    "rtl/lane/prefix_adder.sv",
+    "rtl/lane/csa_tree.sv",
+    "rtl/lane/symbol_product.sv",
+    "rtl/lane/slicer_in.sv",
+    "rtl/lane/ted_mm.sv",
+    "rtl/lane/corr_tap1.sv",
+    "rtl/lane/corr_baseline.sv",
+    "rtl/lane/window_acc.sv",
+    "rtl/lane/innov_var.sv",
+    "rtl/lane/recip_pq.sv",
+    "rtl/lane/gain_sched.sv",
+    "rtl/lane/kalman_update.sv",
+    "rtl/lane/afe_out.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/mon_tap.sv",
+    "rtl/lane/cdr_lane.sv",
+    "rtl/top/sram_gain.sv",
+    "rtl/top/sram_mon.sv",
+    "rtl/top/regport.sv",
+    "rtl/top/lane_bridge.sv",
+    "rtl/top/nb_pipe.sv",
+    "rtl/top/cdr_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "lclk0",
+      "period_ns": 0.903,
+      "target_ns": 0.903
+    },
+    {
+      "port": "lclk1",
+      "period_ns": 0.903,
+      "target_ns": 0.903
+    },
+    {
+      "port": "lclk2",
+      "period_ns": 0.903,
+      "target_ns": 0.903
+    },
+    {
+      "port": "lclk3",
+      "period_ns": 0.903,
+      "target_ns": 0.903
+    },
+    {
+      "port": "fclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "l0_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "l1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "l2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "l3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cdr_quad_tb",
+    "files": [
+      "tb/cdr_lane_model_pkg.sv",
+      "tb/cdr_quad_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/recip_coef.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=collide",
+      "+test=floor",
+      "+test=saturate",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cdr_model.py",
+  "macros": [
+    "cdr_lane",
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cdr_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_loop_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# cdr_quad.toml           quad top sign-off configuration
+# ----------------------------------------------------------------------
+include = "signoff/cdr_quad.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/cdr_quad/1_synth.v"
+odb   = "build/cdr_quad/6_final.odb"
+gds   = "build/cdr_quad/6_final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cdr_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cdr_quad.shift.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# The kit ships an empty stub for this SRAM.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "cdr_lane"
+lef  = "build/cdr_lane/views/cdr_lane.lef"
+gds  = "build/cdr_lane/6_final.gds"
+lib  = { slow = "build/cdr_lane/views/cdr_lane_SS.lib", typical = "build/cdr_lane/views/cdr_lane_TT.lib", fast = "build/cdr_lane/views/cdr_lane_FF.lib" }
+
+# ======================================================================
+# Structure, scan and crossings
+# ======================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["fab_rst_n"]
+reason = "the neighbor's bus has no reset, and the port is kept for the chip's reset plan"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, by placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["l0_rst_n", "l1_rst_n", "l2_rst_n", "l3_rst_n", "reg_rst_n"]
+reason = "lane and register port resets, asynchronous, each into its reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport/lane_req*"]
+reason = "four-phase request from rclk into each lane's sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge*/ack*"]
+reason = "four-phase acknowledge from each lane into the register port's sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport/lane_we*", "u_regport/lane_addr*", "u_regport/lane_wdata*"]
+reason = "held stable from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge*/rdata*"]
+reason = "loaded before the acknowledge rises and held until the request falls"
