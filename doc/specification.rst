@@ -192,10 +192,12 @@ k = 0 to N-1, with (D(-1), e(-1)) the previous symbol:
 * tap-1 sum: A = sum of a(k), signed, 14 bits (|A| <= 48 x 96 = 4,608)
 * baseline sum: B = sum of e(k), signed, 12 bits (|B| <= 48 x 32 = 1,536)
 
-``ted_mm`` forms the products a(k) and e(k-1) D(k) and the TED sum,
-``corr_tap1`` sums the products a(k) that ``ted_mm`` shares with it, and
-``corr_baseline`` sums the errors. The sums are exact. The three trees take
-three ``lclk`` cycles after the port register.
+``ted_mm`` forms the products a(k) and e(k-1) D(k) and sums the second of
+them, ``corr_tap1`` sums the products a(k) that ``ted_mm`` shares with it,
+and ``corr_baseline`` sums the errors. T is therefore formed as A plus the
+lag sum, in ``window_acc``, so the products a(k) are added only once. The
+sums are exact. The three trees take three ``lclk`` cycles after the port
+register.
 
 4.3 Windows
 -----------

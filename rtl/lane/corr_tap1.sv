@@ -30,7 +30,7 @@ module corr_tap1 #(
     .WIDTH        (14),
     .BIAS         (BIAS),
     .STAGES       (2),
-    .LEVELS_FIRST (6)
+    .LEVELS_FIRST (7)
   ) u_tree (
     .clk      (lclk),
     .rst_n    (rst_n),

@@ -60,34 +60,42 @@ module ted_mm #(
       prod_vld <= word_vld;
 
   // ======================================================================
-  // TED tree
+  // Lag tree
   // ======================================================================
 
-  // Each product enters with its sign bit inverted, which adds 128, and the
-  // bias row takes 2N x 128 back off.
-  localparam logic [14:0] BIAS = 15'(-256 * N);
+  // ted_sum carries only the lag products. The lead products reach the
+  // window sum through tap_sum, and window_acc adds the two.
 
-  logic [2*N-1:0][14:0] ted_rows;
+  // Each product enters with its sign bit inverted, which adds 128, and the
+  // bias row takes N x 128 back off.
+  localparam logic [13:0] BIAS = 14'(-128 * N);
+
+  logic [N-1:0][13:0]  lag_rows;
+  logic signed [13:0]  lag_sum;
 
   for (genvar k = 0; k < N; k++) begin : row
-    assign ted_rows[k]   = {7'b0, ~lead_product[k][7], lead_product[k][6:0]};
-    assign ted_rows[N+k] = {7'b0, ~lag_product[k][7], lag_product[k][6:0]};
+    assign lag_rows[k] = {6'b0, ~lag_product[k][7], lag_product[k][6:0]};
   end
 
+  // The products leave room for three levels at C+1. The other six fit in
+  // C+2, so C+3 holds only the final add.
   csa_tree #(
-    .ROWS          (2 * N),
-    .WIDTH         (15),
+    .ROWS          (N),
+    .WIDTH         (14),
     .BIAS          (BIAS),
     .STAGES        (3),
-    .LEVELS_FIRST  (4),
+    .LEVELS_FIRST  (3),
     .LEVELS_SECOND (6)
   ) u_tree (
     .clk      (lclk),
     .rst_n    (rst_n),
-    .rows_in  (ted_rows),
+    .rows_in  (lag_rows),
     .valid_in (word_vld),
-    .sum      (ted_sum),
+    .sum      (lag_sum),
     .sum_vld  (ted_vld)
   );
+
+  // |L| is at most 48 x 96, so 14 bits hold it exactly.
+  assign ted_sum = {lag_sum[13], lag_sum};
 
 endmodule

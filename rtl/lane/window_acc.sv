@@ -74,11 +74,23 @@ module window_acc (
   logic [14:0] total_b;
   logic [16:0] total_t;
 
+  // ted_sum carries only the lag terms of T, so Zp takes tap_sum as well.
+  // One 3:2 row reduces the three addends to two ahead of the adder.
+  logic [17:0] lag_word;
+  logic [17:0] tap_word;
+  logic [17:0] partial_sum;
+  logic [16:0] majority;
+
+  assign lag_word    = {{3{ted_sum[14]}}, ted_sum};
+  assign tap_word    = {{4{tap_sum[13]}}, tap_sum};
+  assign partial_sum = acc_p ^ lag_word ^ tap_word;
+  assign majority    = (acc_p[16:0] & lag_word[16:0]) | (acc_p[16:0] & tap_word[16:0]) | (lag_word[16:0] & tap_word[16:0]);
+
   prefix_adder #(
     .WIDTH (18)
   ) u_adder_p (
-    .a        (acc_p),
-    .b        ({{3{ted_sum[14]}}, ted_sum}),
+    .a        (partial_sum),
+    .b        ({majority, 1'b0}),
     .carry_in (1'b0),
     .sum      (total_p)
   );
