@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------
+# pnr.mk                  floorplan, placement and lane abstract
+# ----------------------------------------------------------------------
+
+.PHONY: floorplan place abstract check-floorplan check-floorplan-bad
+
+PNR_DIR     := flow/pnr
+PNR_SCRIPTS := $(sort $(wildcard $(PNR_DIR)/*.tcl))
+CORNERS     := SS TT FF
+
+LANE_LEF    := build/cdr_lane/cdr_lane.lef
+LANE_LIBS   := $(foreach corner,$(CORNERS),build/cdr_lane/cdr_lane_$(corner).lib)
+
+# Every stage runs in its own OpenROAD session, with run time and peak
+# memory kept beside its log.
+define run_stage
+mkdir -p build/$(1)/logs build/$(1)/reports
+DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/1_synth.v SDC=constraints/$(1).sdc \
+THREADS=$(THREADS) LANE_LEF=$(LANE_LEF) LANE_LIB=build/cdr_lane/cdr_lane_SS.lib \
+  /usr/bin/time -v -o build/$(1)/logs/$(2).time \
+  openroad -no_init -no_splash -exit $(PNR_DIR)/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+  || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
+grep -E 'Elapsed|Maximum resident' build/$(1)/logs/$(2).time
+endef
+
+# ======================================================================
+# Lane partition
+# ======================================================================
+
+build/cdr_lane/2_floorplan.odb: build/cdr_lane/1_synth.v \
+    $(call stamp,cdr_lane.floorplan,$(PNR_SCRIPTS) constraints/cdr_lane.sdc,)
+	$(call run_stage,cdr_lane,floorplan)
+
+build/cdr_lane/3_place.odb: build/cdr_lane/2_floorplan.odb \
+    $(call stamp,cdr_lane.place,$(PNR_SCRIPTS) constraints/cdr_lane.sdc,)
+	$(call run_stage,cdr_lane,place)
+	cat build/cdr_lane/reports/place_summary.rpt
+
+# The timing views are written from the flow SDC without its driving
+# cells, one corner a session.
+build/cdr_lane/abstract.sdc: constraints/cdr_lane.sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LANE_LEF): build/cdr_lane/3_place.odb
+	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lef.tcl > build/cdr_lane/logs/abstract_lef.log 2>&1
+
+build/cdr_lane/cdr_lane_%.lib: build/cdr_lane/3_place.odb build/cdr_lane/abstract.sdc
+	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(THREADS) CORNER=$* SDC=build/cdr_lane/abstract.sdc \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lib.tcl > build/cdr_lane/logs/abstract_$*.log 2>&1
+
+abstract: $(LANE_LEF) $(LANE_LIBS)
+
+# ======================================================================
+# Top
+# ======================================================================
+
+build/cdr_quad/2_floorplan.odb: build/cdr_quad/1_synth.v $(LANE_LEF) $(LANE_LIBS) \
+    $(call stamp,cdr_quad.floorplan,$(PNR_SCRIPTS) constraints/cdr_quad.sdc,)
+	$(call run_stage,cdr_quad,floorplan)
+
+build/cdr_quad/3_place.odb: build/cdr_quad/2_floorplan.odb \
+    $(call stamp,cdr_quad.place,$(PNR_SCRIPTS) constraints/cdr_quad.sdc,)
+	$(call run_stage,cdr_quad,place)
+	cat build/cdr_quad/reports/place_summary.rpt
+
+floorplan: build/$(DESIGN)/2_floorplan.odb
+place: build/$(DESIGN)/3_place.odb
+
+# ======================================================================
+# Floorplan check of CI
+# ======================================================================
+
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+
+check-floorplan: build/cdr_lane/3_place.odb
+	DESIGN=cdr_lane ODB=$< openroad -no_init -no_splash -exit $(FLOORPLAN_CHECK)
+
+# Must fail: a small placed design that breaks the orientation, pin side,
+# channel and layer rules.
+check-floorplan-bad:
+	! DESIGN=cdr_quad DEF=tests/cases/floorplan_bad/cdr_quad_bad.def \
+	  openroad -no_init -no_splash -exit $(FLOORPLAN_CHECK)

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# abstract_lib.tcl        lane timing model for one corner
+# ----------------------------------------------------------------------
+
+set script_dir [file dirname [file normalize [info script]]]
+set build_dir  $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+source $script_dir/platform.tcl
+source $script_dir/checks.tcl
+
+read_db $build_dir/3_place.odb
+source $script_dir/rc.tcl
+
+# The SDC has no set_driving_cell. A driving cell on the clock port would
+# be counted into every arc and make hold at the top look better than it is.
+read_checked_sdc $::env(SDC)
+estimate_parasitics -placement
+write_timing_model -library_name cdr_lane_$corner -cell_name cdr_lane $build_dir/cdr_lane_$corner.lib
