@@ -67,6 +67,13 @@ foreach module [split [string trim $::env(SYNTH_BLACKBOXES)]] {
   }
 }
 
+# Units keep their hierarchy. Trees, adders and product cells are merged
+# into their unit, because a kept tree receives its constant rows as tie
+# cells: one TIELO drove 609 tree inputs at 3.5 ns of slew.
+setattr -mod -set keep_hierarchy 1 *
+setattr -mod -unset keep_hierarchy csa_tree* prefix_adder* symbol_product*
+flatten
+
 # ======================================================================
 # Generic synthesis
 # ======================================================================
