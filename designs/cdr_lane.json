@@ -53,15 +53,17 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "data": [
-      "tests/cases/recip_coef.hex"
+      "tests/cases/recip_coef.hex",
+      "tests/cases/lane_traffic.hex"
     ],
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=collide",
+      "+test=vectors",
+      "+test=regs",
+      "+test=collide +seed=1",
       "+test=floor",
       "+test=saturate",
-      "+test=regs",
+      "+test=resets +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
