@@ -168,22 +168,35 @@ module cdr_quad_tb;
   // ====================================================================
 
   real lane_offset [LANES] = '{0.0, 0.213, 0.461, 0.688};
+  bit  lane_clock_on [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
+  // A lane that a test leaves alone may have its clock stopped low to
+  // save simulation time. The lane then keeps its state and window count.
   for (genvar i = 0; i < LANES; i++) begin : g_clock
     initial begin
       lclk[i] = 1'b0;
       #(lane_offset[i]);
       forever begin
+        wait (lane_clock_on[i]);
         #(lclk_ns / 2.0) lclk[i] = 1'b1;
         #(lclk_ns / 2.0) lclk[i] = 1'b0;
       end
     end
   end
 
+  // Only the workload and reset runs keep fclk running to the end. The
+  // others stop it once the bus has been checked for 300 cycles, because
+  // fclk costs as much simulation time as a lane.
+  bit fclk_on = 1'b1;
+
   initial begin
     fclk = 1'b0;
     #0.37;
-    forever #(FCLK_NS / 2.0) fclk = ~fclk;
+    forever begin
+      wait (fclk_on);
+      #(FCLK_NS / 2.0) fclk = 1'b1;
+      #(FCLK_NS / 2.0) fclk = 1'b0;
+    end
   end
 
   initial begin
@@ -316,6 +329,12 @@ module cdr_quad_tb;
 
   function automatic int current_window(int l);
     return window_of(l, edge_count[l]);
+  endfunction
+
+  function automatic int current_phase(int l);
+    if (in_reset[l] || edge_count[l] < k0[l] + 8)
+      return -1;
+    return int'((edge_count[l] - k0[l] - 8) % 8);
   endfunction
 
   // --------------------------------------------------------------------
@@ -869,6 +888,7 @@ module cdr_quad_tb;
   bit          host_aborted;
   bit          host_acked;
   bit          host_reset_seen;
+  bit          clock_follows_access;
 
   function automatic logic [31:0] reset_value(logic [9:0] addr);
     case (addr) inside
@@ -952,6 +972,8 @@ module cdr_quad_tb;
 
     while (!reg_rst_n)
       @(posedge rclk);
+    if (clock_follows_access)
+      solo_lane(l);
     host_busy       = 1'b1;
     host_lane       = l;
     host_we         = we;
@@ -1273,6 +1295,54 @@ module cdr_quad_tb;
     wait (!in_reset[l]);
   endtask
 
+  task automatic solo_lane(int l);
+    for (int n = 0; n < LANES; n++)
+      lane_clock_on[n] = n == l;
+  endtask
+
+  task automatic all_lanes_on();
+    for (int n = 0; n < LANES; n++)
+      lane_clock_on[n] = 1'b1;
+  endtask
+
+  // The request leaves on the next falling rclk edge, about 3 lclk cycles
+  // later, so a sweep of the phase seen here sweeps the accepting phase.
+  task automatic reacquire_at_phase(int l, int phase);
+    do
+      @(negedge rclk);
+    while (current_phase(l) != phase);
+    reg_write(l, A_CTRL, reg_copy[l][A_CTRL] | 32'h2);
+  endtask
+
+  // A half-0 write alone must leave the word, and a read must not write it
+  task automatic check_sram_words(int l);
+    logic [63:0] word;
+    logic [9:0]  entry;
+    entry = A_MON | 10'(2 * (16 + 37 * l));
+    write_word(l, entry, {$urandom, $urandom});
+    reg_write(l, entry, $urandom);
+    read_word(l, entry, word);
+    read_word(l, entry, word);
+    entry = A_GAIN | 10'(2 * (100 + 5 * l));
+    write_word(l, entry, {$urandom, $urandom});
+    read_word(l, entry, word);
+    read_word(l, entry, word);
+  endtask
+
+  // Shadow coefficients written before a lane reset read their reset values
+  task automatic write_coefficients(int l);
+    for (int s = 0; s < 16; s++)
+      for (int c = 0; c < 3; c++)
+        reg_write(l, A_COEF0 + 10'(16 * c + s), $urandom);
+  endtask
+
+  task automatic read_coefficients(int l);
+    logic [31:0] value;
+    for (int s = 0; s < 16; s++)
+      for (int c = 0; c < 3; c++)
+        reg_read(l, A_COEF0 + 10'(16 * c + s), value);
+  endtask
+
   task automatic set_traffic(int l, int mode, int level, int period);
     traffic_mode[l] = mode;
     bias_level[l]   = level;
@@ -1425,6 +1495,67 @@ module cdr_quad_tb;
     endcase
   endfunction
 
+  // Every lane fills its buffer with WRAP at 0, then is re-armed
+  task automatic fill_and_rearm();
+    logic [31:0] value;
+    int          arm_start    [LANES];
+    int          armed_window [LANES];
+    int          window_before;
+    logic [63:0] first_word;
+    logic [63:0] last_word;
+    bit          found;
+
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(l, A_MON_CTRL, 32'h2);
+      for (int n = 0; n < 256; n++)
+        mon_known[l][n] = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      arm_start[l] = current_window(l);
+      reg_write(l, A_MCAP, 32'h1);
+      armed_window[l] = current_window(l);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      reg_read(l, A_MCAP, value);
+      reg_read(l, A_MCAP + 10'h20, value);
+    end
+
+    for (int l = 0; l < LANES; l++)
+      while (current_window(l) < armed_window[l] + 262)
+        @(negedge lclk[l]);
+
+    // Full, and a second write of ARM = 1 clears nothing
+    for (int l = 0; l < LANES; l++) begin
+      read_word(l, A_MON, first_word);
+      read_word(l, A_MON | 10'h1FE, last_word);
+      found = 1'b0;
+      for (int w = arm_start[l] - 4; w <= armed_window[l] + 4; w++)
+        if (monitor_matches(l, 2, w, first_word) && monitor_matches(l, 2, w + 255, last_word))
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("lane %0d full monitor buffer: entries 0 and 255 = %016h, %016h follow no window of %0d to %0d",
+                       l, first_word, last_word, arm_start[l] - 4, armed_window[l] + 4));
+      reg_read(l, A_MSTAT, value);
+      if (value != 32'h100)
+        fail($sformatf("lane %0d MCAP_STATUS %08h after 262 windows with WRAP 0, expected 00000100", l, value));
+      reg_write(l, A_MCAP, 32'h1);
+      reg_read(l, A_MSTAT, value);
+      if (value != 32'h100)
+        fail($sformatf("lane %0d MCAP_STATUS %08h after ARM was written 1 again, expected 00000100", l, value));
+    end
+
+    // A rise of ARM clears the entry and full
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(l, A_MCAP, 32'h0);
+      window_before = current_window(l);
+      reg_write(l, A_MCAP, 32'h1);
+      reg_read(l, A_MSTAT, value);
+      if (value[8] || int'(value[7:0]) > current_window(l) - window_before + 1)
+        fail($sformatf("lane %0d MCAP_STATUS %08h after ARM rose, expected a fresh entry and full clear", l, value));
+      reg_write(l, A_MCAP, 32'h0);
+    end
+  endtask
+
   // ====================================================================
   // Tests
   // ====================================================================
@@ -1460,8 +1591,10 @@ module cdr_quad_tb;
     logic [63:0] word;
     logic [9:0]  addr;
 
+    // The lanes are idle, so only the lane being accessed is clocked
     for (int l = 0; l < LANES; l++)
       traffic_mode[l] = T_IDLE;
+    clock_follows_access = 1'b1;
 
     // Reset values
     for (int a = 0; a <= A_WINDOW; a++)
@@ -1542,13 +1675,24 @@ module cdr_quad_tb;
     reg_read(2, A_GAIN | 10'h011, value);
     read_word(3, A_MON, word);
 
+    // SRAM words and shadow coefficients of every lane
+    for (int l = 0; l < LANES; l++) begin
+      check_sram_words(l);
+      write_coefficients(l);
+      lane_reset(l, 4);
+      read_coefficients(l);
+    end
+
     // Monitor capture of every source
+    clock_follows_access = 1'b0;
+    solo_lane(0);
     prepare_lane(0, 3, 1000, 65535);
     set_traffic(0, T_RANDOM, 0, 1);
     vld_percent[0] = 100;
     capture_and_check(0, 1, 0, 8, 1'b0, 1'b0);
     capture_and_check(0, 3, 1, 10, 1'b1, 1'b0);
     capture_and_check(0, 0, 0, 4, 1'b0, 1'b0);
+    all_lanes_on();
     drain(6);
   endtask
 
@@ -1576,12 +1720,11 @@ module cdr_quad_tb;
       wait_windows(1, urand(0, 3));
     end
 
-    // Reacquire at every phase of a window
-    for (int n = 0; n < 16; n++) begin
-      reg_write(2, A_CTRL, reg_copy[2][A_CTRL] | 32'h2);
-      repeat (urand(1, 9)) @(negedge lclk[2]);
-      if (n % 8 == 7)
-        read_model_registers(2);
+    // Reacquire at every phase of a window, on every lane
+    for (int l = 0; l < LANES; l++) begin
+      for (int phase = 0; phase < 8; phase++)
+        reacquire_at_phase(l, (phase + l) % 8);
+      read_model_registers(l);
     end
 
     // Coefficient load and commit under traffic
@@ -1601,7 +1744,7 @@ module cdr_quad_tb;
 
     // Monitor capture against register reads, then a full buffer
     capture_and_check(0, 2, 0, 30, 1'b0, 1'b1);
-    capture_and_check(0, 2, 0, 262, 1'b0, 1'b0);
+    fill_and_rearm();
     drain(6);
   endtask
 
@@ -1908,6 +2051,7 @@ module cdr_quad_tb;
       return;
     end
     l = seed % LANES;
+    solo_lane(l);
 
     // Entries past the last distinct one are equal, so the schedule is
     // stopped there instead of loading the whole table.
@@ -1944,6 +2088,7 @@ module cdr_quad_tb;
     end
     $display("vectors: %0d windows on lane %0d, %0d afe mismatches", windows, l, mismatches);
     traffic_mode[l] = T_IDLE;
+    all_lanes_on();
   endtask
 
   // ====================================================================
@@ -2027,6 +2172,14 @@ module cdr_quad_tb;
         $finish;
       end
     join_none
+
+    if (test_name != "workload" && test_name != "resets")
+      fork
+        begin
+          wait (nb_checked >= 300);
+          fclk_on = 1'b0;
+        end
+      join_none
 
     // Reset release
     started = 1'b1;
