@@ -8,6 +8,7 @@
     "rtl/common/sync_2ff.sv",
     "rtl/lane/recip_coef_pkg.sv",
     "rtl/lane/prefix_adder.sv",
+    "rtl/lane/csa_multiplier.sv",
     "rtl/lane/csa_tree.sv",
     "rtl/lane/symbol_product.sv",
     "rtl/lane/slicer_in.sv",

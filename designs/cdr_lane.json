@@ -6,6 +6,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/lane/recip_coef_pkg.sv",
     "rtl/lane/prefix_adder.sv",
+    "rtl/lane/csa_multiplier.sv",
     "rtl/lane/csa_tree.sv",
     "rtl/lane/symbol_product.sv",
     "rtl/lane/slicer_in.sv",

@@ -239,6 +239,7 @@ module cdr_lane #(
   // Update on hclk
   // ======================================================================
 
+  logic [1:0]         slot;
   logic               snapshot;
   logic               snapshot_done;
   logic signed [17:0] zp_hold;
@@ -257,6 +258,7 @@ module cdr_lane #(
     .hrst_n        (hclk_rst_n),
     .scan_en       (scan_en),
     .win_phase     (win_phase),
+    .slot          (slot),
     .restart       (restart),
     .vinit         (vinit),
     .var_shift     (var_shift),
@@ -304,6 +306,7 @@ module cdr_lane #(
     .y             (y),
     .exponent      (exponent),
     .y_vld         (y_vld),
+    .slot          (slot),
     .snapshot      (snapshot),
     .snapshot_done (snapshot_done),
     .zp_hold       (zp_hold),

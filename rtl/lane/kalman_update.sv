@@ -17,6 +17,7 @@ module kalman_update (
   input  logic [2:0][15:0]        y,
   input  logic [2:0][4:0]         exponent,
   input  logic                    y_vld,
+  output logic [1:0]              slot,
   output logic                    snapshot,
   output logic                    snapshot_done,
   output logic signed [17:0]      zp_hold,
@@ -38,8 +39,7 @@ module kalman_update (
   // hclk reset is phase 0 of window 0. The slot is counted on hclk rather
   // than decoded from win_phase, because in a zero-delay simulation hclk
   // rises after every lclk register has taken its new value.
-  logic [1:0] slot;
-  logic       started;
+  logic started;
 
   assign snapshot = (slot == 2'd2);
 
@@ -122,13 +122,19 @@ module kalman_update (
   logic [3:0][31:0] gain_product;
   logic             k_gclk;
   logic [3:0][15:0] k;
-  logic [2:0][4:0]  k_exponent;
+  logic [2:0][4:0]  k_shift;
   logic             k_hold;
 
-  assign gain_product[0] = gain_held[15:0]  * y[0];
-  assign gain_product[1] = gain_held[31:16] * y[0];
-  assign gain_product[2] = gain_held[47:32] * y[1];
-  assign gain_product[3] = gain_held[63:48] * y[2];
+  for (genvar g = 0; g < 4; g++) begin : g_gain_product
+    csa_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_gain_multiplier (
+      .a       (gain_held[16*g +: 16]),
+      .b       (y[(g == 0) ? 0 : g - 1]),
+      .product (gain_product[g])
+    );
+  end
 
   clock_gate u_k_cg (
     .clk     (hclk),
@@ -142,7 +148,9 @@ module kalman_update (
     k[1]       <= gain_product[1][31:16];
     k[2]       <= gain_product[2][31:16];
     k[3]       <= gain_product[3][31:16];
-    k_exponent <= exponent;
+    k_shift[0] <= exponent[0] + 5'd2;
+    k_shift[1] <= exponent[1] + 5'd2;
+    k_shift[2] <= exponent[2] + 5'd2;
     k_hold     <= hold_held;
   end
 
@@ -155,10 +163,49 @@ module kalman_update (
   logic signed [31:0] product_base_next;
   logic signed [33:0] product_tap_next;
 
-  assign product_phase_next = $signed({1'b0, k[0]}) * zp_hold;
-  assign product_freq_next  = $signed({1'b0, k[1]}) * zp_hold;
-  assign product_base_next  = $signed({1'b0, k[2]}) * zb_hold;
-  assign product_tap_next   = $signed({1'b0, k[3]}) * zt_hold;
+  csa_multiplier #(
+    .A_WIDTH  (18),
+    .A_SIGNED (1'b1),
+    .B_WIDTH  (16),
+    .P_WIDTH  (35)
+  ) u_phase_multiplier (
+    .a       (zp_hold),
+    .b       (k[0]),
+    .product (product_phase_next)
+  );
+
+  csa_multiplier #(
+    .A_WIDTH  (18),
+    .A_SIGNED (1'b1),
+    .B_WIDTH  (16),
+    .P_WIDTH  (35)
+  ) u_freq_multiplier (
+    .a       (zp_hold),
+    .b       (k[1]),
+    .product (product_freq_next)
+  );
+
+  csa_multiplier #(
+    .A_WIDTH  (15),
+    .A_SIGNED (1'b1),
+    .B_WIDTH  (16),
+    .P_WIDTH  (32)
+  ) u_base_multiplier (
+    .a       (zb_hold),
+    .b       (k[2]),
+    .product (product_base_next)
+  );
+
+  csa_multiplier #(
+    .A_WIDTH  (17),
+    .A_SIGNED (1'b1),
+    .B_WIDTH  (16),
+    .P_WIDTH  (34)
+  ) u_tap_multiplier (
+    .a       (zt_hold),
+    .b       (k[3]),
+    .product (product_tap_next)
+  );
 
   logic               product_gclk;
   logic               product_vld;
@@ -195,73 +242,108 @@ module kalman_update (
   // Steps
   // ======================================================================
 
+  // Saturation by the bits above the result, to keep compares off the path
   function automatic logic signed [13:0] saturate_step(input logic signed [34:0] value);
-    if (value > 35'sd8191) begin
-      return 14'sd8191;
-    end else if (value < -35'sd8192) begin
+    if ((value[34:13] == '0) || (value[34:13] == '1)) begin
+      return value[13:0];
+    end else if (value[34]) begin
       return -14'sd8192;
     end else begin
-      return value[13:0];
+      return 14'sd8191;
     end
   endfunction
 
-  logic [4:0]         shift_phase;
-  logic [4:0]         shift_base;
-  logic [4:0]         shift_tap;
   logic signed [13:0] step_phase;
   logic signed [13:0] step_freq;
   logic signed [13:0] step_base;
   logic signed [13:0] step_tap;
 
-  assign shift_phase = k_exponent[0] + 5'd2;
-  assign shift_base  = k_exponent[1] + 5'd2;
-  assign shift_tap   = k_exponent[2] + 5'd2;
-
-  assign step_phase = saturate_step(product_phase >>> shift_phase);
-  assign step_freq  = saturate_step(product_freq >>> shift_phase);
-  assign step_base  = saturate_step($signed({{3{product_base[31]}}, product_base}) >>> shift_base);
-  assign step_tap   = saturate_step($signed({product_tap[33], product_tap}) >>> shift_tap);
+  assign step_phase = saturate_step(product_phase >>> k_shift[0]);
+  assign step_freq  = saturate_step(product_freq >>> k_shift[0]);
+  assign step_base  = saturate_step($signed({{3{product_base[31]}}, product_base}) >>> k_shift[1]);
+  assign step_tap   = saturate_step($signed({product_tap[33], product_tap}) >>> k_shift[2]);
 
   // ======================================================================
   // State update
   // ======================================================================
 
-  logic [19:0]        phase_next;
-  logic signed [20:0] freq_sum;
-  logic signed [16:0] base_sum;
-  logic signed [16:0] tap_sum;
-  logic signed [19:0] freq_next;
-  logic signed [15:0] base_next;
-  logic signed [15:0] tap_next;
+  logic [19:0] phase_addend;
+  logic [19:0] phase_sum;
+  logic [19:0] phase_carry;
+  logic [19:0] phase_next;
+  logic [20:0] freq_sum;
+  logic [16:0] base_sum;
+  logic [16:0] tap_sum;
+  logic [19:0] freq_next;
+  logic [15:0] base_next;
+  logic [15:0] tap_next;
 
-  assign phase_next = phase + {{6{step_phase[13]}}, step_phase} + {{4{freq[19]}}, freq[19:4]};
-  assign freq_sum   = $signed({freq[19], freq}) + $signed({{7{step_freq[13]}}, step_freq});
-  assign base_sum   = $signed({base[15], base}) - $signed({{3{step_base[13]}}, step_base});
-  assign tap_sum    = $signed({tap[15], tap}) - $signed({{3{step_tap[13]}}, step_tap});
+  // Three-operand phase sum through one carry-save row
+  assign phase_addend = {{4{freq[19]}}, freq[19:4]};
+  assign phase_sum    = phase ^ 20'($signed(step_phase)) ^ phase_addend;
+  assign phase_carry  = ((phase & 20'($signed(step_phase)))
+                      | (phase & phase_addend)
+                      | (20'($signed(step_phase)) & phase_addend)) << 1;
+
+  prefix_adder #(
+    .WIDTH (20)
+  ) u_phase_add (
+    .a        (phase_sum),
+    .b        (phase_carry),
+    .carry_in (1'b0),
+    .sum      (phase_next)
+  );
+
+  prefix_adder #(
+    .WIDTH (21)
+  ) u_freq_add (
+    .a        ({freq[19], freq}),
+    .b        (21'($signed(step_freq))),
+    .carry_in (1'b0),
+    .sum      (freq_sum)
+  );
+
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_base_add (
+    .a        ({base[15], base}),
+    .b        (~17'($signed(step_base))),
+    .carry_in (1'b1),
+    .sum      (base_sum)
+  );
+
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_tap_add (
+    .a        ({tap[15], tap}),
+    .b        (~17'($signed(step_tap))),
+    .carry_in (1'b1),
+    .sum      (tap_sum)
+  );
 
   always_comb begin
-    if (freq_sum > 21'sd524287) begin
-      freq_next = 20'sd524287;
-    end else if (freq_sum < -21'sd524288) begin
-      freq_next = -20'sd524288;
-    end else begin
+    if (freq_sum[20] == freq_sum[19]) begin
       freq_next = freq_sum[19:0];
+    end else if (freq_sum[20]) begin
+      freq_next = 20'h80000;
+    end else begin
+      freq_next = 20'h7FFFF;
     end
 
-    if (base_sum > 17'sd32767) begin
-      base_next = 16'sd32767;
-    end else if (base_sum < -17'sd32768) begin
-      base_next = -16'sd32768;
-    end else begin
+    if (base_sum[16] == base_sum[15]) begin
       base_next = base_sum[15:0];
+    end else if (base_sum[16]) begin
+      base_next = 16'h8000;
+    end else begin
+      base_next = 16'h7FFF;
     end
 
-    if (tap_sum > 17'sd32767) begin
-      tap_next = 16'sd32767;
-    end else if (tap_sum < -17'sd32768) begin
-      tap_next = -16'sd32768;
-    end else begin
+    if (tap_sum[16] == tap_sum[15]) begin
       tap_next = tap_sum[15:0];
+    end else if (tap_sum[16]) begin
+      tap_next = 16'h8000;
+    end else begin
+      tap_next = 16'h7FFF;
     end
   end
 

@@ -50,14 +50,6 @@ module lane_regs
   // ======================================================================
 
   localparam logic [6:0] ADDR_CTRL     = 7'h00;
-  localparam logic [6:0] ADDR_STATUS   = 7'h01;
-  localparam logic [6:0] ADDR_PHASE    = 7'h02;
-  localparam logic [6:0] ADDR_FREQ     = 7'h03;
-  localparam logic [6:0] ADDR_BASE     = 7'h04;
-  localparam logic [6:0] ADDR_TAP      = 7'h05;
-  localparam logic [6:0] ADDR_VAR_P    = 7'h06;
-  localparam logic [6:0] ADDR_VAR_B    = 7'h07;
-  localparam logic [6:0] ADDR_VAR_T    = 7'h08;
   localparam logic [6:0] ADDR_VINIT_P  = 7'h09;
   localparam logic [6:0] ADDR_VINIT_B  = 7'h0A;
   localparam logic [6:0] ADDR_VINIT_T  = 7'h0B;
@@ -65,7 +57,6 @@ module lane_regs
   localparam logic [6:0] ADDR_VFLOOR_B = 7'h0D;
   localparam logic [6:0] ADDR_VFLOOR_T = 7'h0E;
   localparam logic [6:0] ADDR_MON_CTRL = 7'h0F;
-  localparam logic [6:0] ADDR_WINDOW   = 7'h10;
 
   localparam logic [22:0] RESET_VINIT  = 23'h008000;
   localparam logic [22:0] RESET_VFLOOR = 23'h000100;
@@ -80,6 +71,7 @@ module lane_regs
   logic [31:0] wdata_q;
   logic        accept;
   logic        write;
+  logic        read_due;
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
@@ -96,16 +88,22 @@ module lane_regs
     wdata_q <= cfg_wdata;
   end
 
-  assign accept = req_q && !cfg_ack;
+  // A write takes effect on the accepting edge. The read data is selected
+  // over two edges, so the acknowledge follows one edge after the accept.
+  assign accept = req_q && !cfg_ack && !read_due;
   assign write  = accept && we_q;
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
-      cfg_ack <= 1'b0;
-    end else if (accept) begin
-      cfg_ack <= 1'b1;
-    end else if (!req_q) begin
-      cfg_ack <= 1'b0;
+      read_due <= 1'b0;
+      cfg_ack  <= 1'b0;
+    end else begin
+      read_due <= accept;
+      if (read_due) begin
+        cfg_ack <= 1'b1;
+      end else if (!req_q) begin
+        cfg_ack <= 1'b0;
+      end
     end
   end
 
@@ -309,7 +307,8 @@ module lane_regs
   // Read data
   // ======================================================================
 
-  logic [31:0] read_value;
+  logic [31:0] register_value;
+  logic [31:0] coef_value;
   logic [3:0]  segment;
   logic [11:0] coef1_read;
 
@@ -317,43 +316,62 @@ module lane_regs
   assign coef1_read = coef1[segment];
 
   always_comb begin
-    read_value = '0;
-    case (addr_q)
-      ADDR_CTRL:     read_value = {17'd0, sched_end, 1'b0, var_shift, 1'b0,
-                                   commit_pending, 1'b0, hold};
-      ADDR_STATUS:   read_value = {23'd0, commit_pending, 1'b0, status_step};
-      ADDR_PHASE:    read_value = {12'd0, phase};
-      ADDR_FREQ:     read_value = {{12{freq[19]}}, freq};
-      ADDR_BASE:     read_value = {{16{base[15]}}, base};
-      ADDR_TAP:      read_value = {{16{tap[15]}}, tap};
-      ADDR_VAR_P:    read_value = {9'd0, var_p};
-      ADDR_VAR_B:    read_value = {9'd0, var_b};
-      ADDR_VAR_T:    read_value = {9'd0, var_t};
-      ADDR_VINIT_P:  read_value = {9'd0, vinit[0]};
-      ADDR_VINIT_B:  read_value = {9'd0, vinit[1]};
-      ADDR_VINIT_T:  read_value = {9'd0, vinit[2]};
-      ADDR_VFLOOR_P: read_value = {9'd0, vfloor[0]};
-      ADDR_VFLOOR_B: read_value = {9'd0, vfloor[1]};
-      ADDR_VFLOOR_T: read_value = {9'd0, vfloor[2]};
-      ADDR_MON_CTRL: read_value = {24'd0, mon_decim, 2'd0, mon_src};
-      ADDR_WINDOW:   read_value = {18'd0, win_count};
-      default: begin
-        case (addr_q[6:4])
-          3'h2:    read_value = {16'd0, coef0[segment]};
-          3'h3:    read_value = {{20{coef1_read[11]}}, coef1_read};
-          3'h4:    read_value = {24'd0, coef2[segment]};
-          default: read_value = '0;
-        endcase
-      end
+    case (addr_q[4:0])
+      5'h00:   register_value = {17'd0, sched_end, 1'b0, var_shift, 1'b0, commit_pending, 1'b0, hold};
+      5'h01:   register_value = {23'd0, commit_pending, 1'b0, status_step};
+      5'h02:   register_value = {12'd0, phase};
+      5'h03:   register_value = {{12{freq[19]}}, freq};
+      5'h04:   register_value = {{16{base[15]}}, base};
+      5'h05:   register_value = {{16{tap[15]}}, tap};
+      5'h06:   register_value = {9'd0, var_p};
+      5'h07:   register_value = {9'd0, var_b};
+      5'h08:   register_value = {9'd0, var_t};
+      5'h09:   register_value = {9'd0, vinit[0]};
+      5'h0A:   register_value = {9'd0, vinit[1]};
+      5'h0B:   register_value = {9'd0, vinit[2]};
+      5'h0C:   register_value = {9'd0, vfloor[0]};
+      5'h0D:   register_value = {9'd0, vfloor[1]};
+      5'h0E:   register_value = {9'd0, vfloor[2]};
+      5'h0F:   register_value = {24'd0, mon_decim, 2'd0, mon_src};
+      5'h10:   register_value = {18'd0, win_count};
+      default: register_value = '0;
     endcase
   end
 
-  // A write returns 0 on the read data.
+  always_comb begin
+    case (addr_q[6:4])
+      3'h2:    coef_value = {16'd0, coef0[segment]};
+      3'h3:    coef_value = {{20{coef1_read[11]}}, coef1_read};
+      3'h4:    coef_value = {24'd0, coef2[segment]};
+      default: coef_value = '0;
+    endcase
+  end
+
+  // First read stage on the accepting edge
+  logic        read_gclk;
+  logic [31:0] register_read;
+  logic [31:0] coef_read;
+  logic        register_select;
+
+  clock_gate u_read_cg (
+    .clk     (lclk),
+    .en      (accept),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    register_read   <= we_q ? 32'd0 : register_value;
+    coef_read       <= we_q ? 32'd0 : coef_value;
+    register_select <= (addr_q[6:5] == 2'b00);
+  end
+
+  // Read data with the acknowledge. A write returns 0.
   logic rdata_gclk;
 
   clock_gate u_rdata_cg (
     .clk     (lclk),
-    .en      (accept || !rst_n),
+    .en      (read_due || !rst_n),
     .scan_en (scan_en),
     .gclk    (rdata_gclk)
   );
@@ -362,7 +380,7 @@ module lane_regs
     if (!rst_n) begin
       cfg_rdata <= '0;
     end else begin
-      cfg_rdata <= we_q ? 32'd0 : read_value;
+      cfg_rdata <= register_select ? register_read : coef_read;
     end
   end
 

@@ -48,8 +48,13 @@ module mon_tap (
   logic [1:0]  src_current;
   logic [1:0]  src_previous;
 
-  assign decim_mask = (16'd1 << mon_decim) - 16'd1;
-  assign selected   = (window_number & decim_mask) == 16'd0;
+  for (genvar i = 0; i < 15; i++) begin : g_mask
+    assign decim_mask[i] = (4'(i) < mon_decim);
+  end
+
+  assign decim_mask[15] = 1'b0;
+
+  assign selected = (window_number & decim_mask) == 16'd0;
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin

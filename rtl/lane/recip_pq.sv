@@ -25,25 +25,65 @@ module recip_pq
   output logic                   y_vld
 );
 
+  // Leading zeros of a nonzero 32-bit word by a binary tree. A zero input
+  // returns 0 and is flagged separately.
+  function automatic logic [4:0] leading_zeros(input logic [31:0] value);
+    logic [15:0]      zero1;
+    logic [15:0]      count1;
+    logic [7:0]       zero2;
+    logic [7:0][1:0]  count2;
+    logic [3:0]       zero3;
+    logic [3:0][2:0]  count3;
+    logic [1:0]       zero4;
+    logic [1:0][3:0]  count4;
+
+    for (int i = 0; i < 16; i++) begin
+      zero1[i]  = !value[2*i+1] && !value[2*i];
+      count1[i] = !value[2*i+1];
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      zero2[i]  = zero1[2*i+1] && zero1[2*i];
+      count2[i] = zero1[2*i+1] ? {1'b1, count1[2*i]} : {1'b0, count1[2*i+1]};
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      zero3[i]  = zero2[2*i+1] && zero2[2*i];
+      count3[i] = zero2[2*i+1] ? {1'b1, count2[2*i]} : {1'b0, count2[2*i+1]};
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      zero4[i]  = zero3[2*i+1] && zero3[2*i];
+      count4[i] = zero3[2*i+1] ? {1'b1, count3[2*i]} : {1'b0, count3[2*i+1]};
+    end
+
+    if (zero4[1] && zero4[0]) begin
+      return 5'd0;
+    end else if (zero4[1]) begin
+      return {1'b1, count4[0]};
+    end else begin
+      return {1'b0, count4[1]};
+    end
+  endfunction
+
   // ======================================================================
-  // Snapshot of coefficients and reciprocal input
+  // Window edges
   // ======================================================================
 
-  // The active set and the clamped input are lclk registers loaded on the
-  // snapshot edge. hclk logic reads them only on later edges, so a
-  // zero-delay simulation, in which hclk rises after the lclk registers
-  // have changed, still sees the values of the snapshot.
-  logic              snapshot_edge;
+  logic snapshot_edge;
+  logic normal_edge;
+
+  assign snapshot_edge = (win_phase == 3'd3);
+  assign normal_edge   = (win_phase == 3'd4);
+
+  // ======================================================================
+  // Active coefficient set
+  // ======================================================================
+
   logic              active_gclk;
-  logic              input_gclk;
   logic [15:0][15:0] active0;
   logic [15:0][11:0] active1;
   logic [15:0][7:0]  active2;
-  logic [2:0][22:0]  selected;
-  logic [2:0][22:0]  x_next;
-  logic [2:0][22:0]  x_snap;
-
-  assign snapshot_edge = (win_phase == 3'd3);
 
   clock_gate u_active_cg (
     .clk     (lclk),
@@ -64,16 +104,22 @@ module recip_pq
     end
   end
 
-  // X = max(V, VFLOOR, 1), with V replaced by VINIT on a restart
-  for (genvar c = 0; c < 3; c++) begin : g_input
-    always_comb begin
-      selected[c] = restart ? vinit[c] : variance[c];
-      x_next[c]   = (selected[c] > vfloor[c]) ? selected[c] : vfloor[c];
-      if (x_next[c] == '0) begin
-        x_next[c] = 23'd1;
-      end
-    end
-  end
+  // ======================================================================
+  // Input snapshot
+  // ======================================================================
+
+  // V arrives from hclk with one lclk cycle to the snapshot, so only the
+  // restart select, the leading zeros and two half-width compares are
+  // done before it. The clamp itself is resolved on the next edge.
+  logic             input_gclk;
+  logic [2:0][22:0] candidate_snap;
+  logic [2:0][4:0]  candidate_zeros_snap;
+  logic [2:0][22:0] floor_snap;
+  logic [2:0][4:0]  floor_zeros_snap;
+  logic [2:0]       above_high_snap;
+  logic [2:0]       equal_high_snap;
+  logic [2:0]       above_low_snap;
+  logic [2:0]       zero_snap;
 
   clock_gate u_input_cg (
     .clk     (lclk),
@@ -82,8 +128,72 @@ module recip_pq
     .gclk    (input_gclk)
   );
 
-  always_ff @(posedge input_gclk) begin
-    x_snap <= x_next;
+  for (genvar c = 0; c < 3; c++) begin : g_input
+    logic [22:0] candidate;
+    logic [4:0]  zeros_variance;
+    logic [4:0]  zeros_vinit;
+    logic [4:0]  zeros_vfloor;
+
+    assign candidate      = restart ? vinit[c] : variance[c];
+    assign zeros_variance = leading_zeros({variance[c], 9'd0});
+    assign zeros_vinit    = leading_zeros({vinit[c], 9'd0});
+    assign zeros_vfloor   = leading_zeros({vfloor[c], 9'd0});
+
+    always_ff @(posedge input_gclk) begin
+      candidate_snap[c]       <= candidate;
+      candidate_zeros_snap[c] <= restart ? zeros_vinit : zeros_variance;
+      floor_snap[c]           <= vfloor[c];
+      floor_zeros_snap[c]     <= zeros_vfloor;
+      above_high_snap[c]      <= candidate[22:12] > vfloor[c][22:12];
+      equal_high_snap[c]      <= candidate[22:12] == vfloor[c][22:12];
+      above_low_snap[c]       <= candidate[11:0] > vfloor[c][11:0];
+      zero_snap[c]            <= (candidate | vfloor[c]) == '0;
+    end
+  end
+
+  // ======================================================================
+  // Clamp and normalization on lclk
+  // ======================================================================
+
+  logic             normal_gclk;
+  logic [2:0][22:0] x;
+  logic [2:0][4:0]  zeros;
+  logic [2:0][22:0] normal;
+  logic [2:0][11:0] t_normal;
+  logic [2:0][3:0]  segment_normal;
+  logic [2:0][4:0]  p_normal;
+
+  // X = max(V, VFLOOR, 1)
+  for (genvar c = 0; c < 3; c++) begin : g_clamp
+    always_comb begin
+      if (zero_snap[c]) begin
+        x[c]     = 23'd1;
+        zeros[c] = 5'd22;
+      end else if (above_high_snap[c] || (equal_high_snap[c] && above_low_snap[c])) begin
+        x[c]     = candidate_snap[c];
+        zeros[c] = candidate_zeros_snap[c];
+      end else begin
+        x[c]     = floor_snap[c];
+        zeros[c] = floor_zeros_snap[c];
+      end
+    end
+
+    assign normal[c] = x[c] << zeros[c];
+  end
+
+  clock_gate u_normal_cg (
+    .clk     (lclk),
+    .en      (normal_edge || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (normal_gclk)
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : g_normal_reg
+    always_ff @(posedge normal_gclk) begin
+      t_normal[c]       <= normal[c][17:6];
+      segment_normal[c] <= normal[c][21:18];
+      p_normal[c]       <= 5'd22 - zeros[c];
+    end
   end
 
   // ======================================================================
@@ -103,56 +213,8 @@ module recip_pq
   assign y_vld = stage_vld[3];
 
   // ======================================================================
-  // Leading one on lclk
+  // Stage 1: segment lookup
   // ======================================================================
-
-  // The leading-one search takes the lclk edge after the snapshot
-  // (phase 5), which leaves the hclk stage one lclk cycle for the shift
-  // and the coefficient lookup.
-  logic            lead_edge;
-  logic            lead_gclk;
-  logic [2:0][4:0] lead;
-  logic [2:0][4:0] lead_range;
-
-  assign lead_edge = (win_phase == 3'd4);
-
-  for (genvar c = 0; c < 3; c++) begin : g_lead
-    always_comb begin
-      lead[c] = 5'd0;
-      for (int b = 1; b < 23; b++) begin
-        if (x_snap[c][b]) begin
-          lead[c] = 5'(b);
-        end
-      end
-    end
-  end
-
-  clock_gate u_lead_cg (
-    .clk     (lclk),
-    .en      (lead_edge || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (lead_gclk)
-  );
-
-  always_ff @(posedge lead_gclk) begin
-    lead_range <= lead;
-  end
-
-  // ======================================================================
-  // Stage 1: normalization and segment lookup
-  // ======================================================================
-
-  logic [2:0][22:0] normal;
-  logic [2:0][3:0]  segment;
-  logic [2:0][11:0] t_next;
-
-  for (genvar c = 0; c < 3; c++) begin : g_normal
-    always_comb begin
-      normal[c]  = x_snap[c] << (5'd22 - lead_range[c]);
-      segment[c] = normal[c][21:18];
-      t_next[c]  = normal[c][17:6];
-    end
-  end
 
   logic             stage1_gclk;
   logic [2:0][11:0] t1;
@@ -170,11 +232,11 @@ module recip_pq
 
   for (genvar c = 0; c < 3; c++) begin : g_stage1
     always_ff @(posedge stage1_gclk) begin
-      t1[c]   <= t_next[c];
-      c0_1[c] <= active0[segment[c]];
-      c1_1[c] <= active1[segment[c]];
-      c2_1[c] <= active2[segment[c]];
-      p1[c]   <= lead_range[c];
+      t1[c]   <= t_normal[c];
+      c0_1[c] <= active0[segment_normal[c]];
+      c1_1[c] <= active1[segment_normal[c]];
+      c2_1[c] <= active2[segment_normal[c]];
+      p1[c]   <= p_normal[c];
     end
   end
 
@@ -186,10 +248,24 @@ module recip_pq
   logic [2:0][23:0] linear;
 
   for (genvar c = 0; c < 3; c++) begin : g_stage2_products
-    always_comb begin
-      t_square[c] = t1[c] * t1[c];
-      linear[c]   = $signed({{12{c1_1[c][11]}}, c1_1[c]}) * $signed({12'd0, t1[c]});
-    end
+    csa_multiplier #(
+      .A_WIDTH (12),
+      .B_WIDTH (12)
+    ) u_square (
+      .a       (t1[c]),
+      .b       (t1[c]),
+      .product (t_square[c])
+    );
+
+    csa_multiplier #(
+      .A_WIDTH  (12),
+      .A_SIGNED (1'b1),
+      .B_WIDTH  (12)
+    ) u_linear (
+      .a       (c1_1[c]),
+      .b       (t1[c]),
+      .product (linear[c])
+    );
   end
 
   logic             stage2_gclk;
@@ -220,16 +296,44 @@ module recip_pq
   // Stage 3: quadratic term, sum and saturation
   // ======================================================================
 
-  logic [2:0][19:0]        quadratic;
-  logic signed [2:0][18:0] total;
-  logic [2:0][15:0]        y_next;
+  logic [2:0][19:0] quadratic;
+  logic [2:0][18:0] total;
+  logic [2:0][15:0] y_next;
 
   for (genvar c = 0; c < 3; c++) begin : g_stage3
+    logic [18:0] constant;
+    logic [18:0] linear_term;
+    logic [18:0] quadratic_term;
+    logic [18:0] sum_row;
+    logic [18:0] carry_row;
+
+    csa_multiplier #(
+      .A_WIDTH (8),
+      .B_WIDTH (12)
+    ) u_quadratic (
+      .a       (c2_2[c]),
+      .b       (tsq2[c]),
+      .product (quadratic[c])
+    );
+
+    // Three-operand sum through one carry-save row
+    assign constant       = {3'b000, c0_2[c]};
+    assign linear_term    = 19'($signed(linear2[c]));
+    assign quadratic_term = {11'd0, quadratic[c][19:12]};
+    assign sum_row        = constant ^ linear_term ^ quadratic_term;
+    assign carry_row      = ((constant & linear_term) | (constant & quadratic_term)
+                          | (linear_term & quadratic_term)) << 1;
+
+    prefix_adder #(
+      .WIDTH (19)
+    ) u_total (
+      .a        (sum_row),
+      .b        (carry_row),
+      .carry_in (1'b0),
+      .sum      (total[c])
+    );
+
     always_comb begin
-      quadratic[c] = c2_2[c] * tsq2[c];
-      total[c]     = $signed({3'b000, c0_2[c]})
-                   + $signed({{7{linear2[c][11]}}, linear2[c]})
-                   + $signed({11'd0, quadratic[c][19:12]});
       if (total[c][18]) begin
         y_next[c] = 16'd0;
       end else if (total[c][17:16] != 2'b00) begin
