@@ -488,3 +488,28 @@ Hold is handled as follows for the four known risks.
 The hold-buffer area must stay under 8% of the standard-cell area at each
 level, reported by endpoint class (crossing, macro pin, scan, port). At most
 35% of the instances may be SLVT cells.
+
+9. Partition Port Budgets
+=========================
+
+Budgets at both levels count from the mean clock arrival at the same port
+registers, so the clock insertion cancels and only the data path between
+the levels moves from one budget to the other. The partition's budgets are
+derived from the top's in the following table. Every minimum is 0, so hold
+on the partition's ports is repaired inside the partition.
+
+==================  ========  =========================================================
+Port                Budget    Derivation
+==================  ========  =========================================================
+slc\_ in            400 ps    top 360 ps, plus 40 ps for the top's port buffer and the
+                              short route to the south pins
+afe\_ out           490 ps    top 450 ps, plus 40 ps for the same route
+cfg\_, mon\_        500 ps    registers at both ends; the top keeps about 400 ps for up
+                              to 150 um of route, clock-to-output (55 ps) and the
+                              offset of its port register (45 ps)
+gt_ce, gt_addr      650 ps    the top captures them half a period later on its
+                              falling-edge registers beside the gain SRAM
+gt_rdata            550 ps    SRAM clock up to 245 ps late (595 against 350 ps), access
+                              218 ps with 10% derate (240 ps), about 40 ps of route
+scan ports          as top    40% of the lane clock period in func, 4.0 ns in shift
+==================  ========  =========================================================
