@@ -93,7 +93,7 @@ check-early-cdr_quad: build/cdr_quad/1_synth.v
 
 # Runs every check even after one fails, and fails if any did.
 ci:
-	$(MAKE) -k check-bench check-early check-floorplan
+	$(MAKE) -k check-bench check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad
 
 clean:
 	rm -rf build/cdr_lane build/cdr_quad build/signoff_ci $(STAMPS)

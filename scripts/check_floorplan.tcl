@@ -55,8 +55,12 @@ verdict routing_layers [expr {$min_routing_layer eq $min_layer && $max_routing_l
 
 set tech [[ord::get_db] getTech]
 set max_level [[$tech findLayer $max_layer] getRoutingLevel]
+# Supply pins are the grid's own (M6 at the partition, M9 at the top).
 set high_pins {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
@@ -167,7 +171,7 @@ if {$design eq "cdr_quad"} {
     set widest 0.0
     set overlap 0
     for {set i 1} {$i < [llength $ordered]} {incr i} {
-        set gap [um [expr {[[lindex $ordered $i 0] getBBox] xMin] - [[[lindex $ordered [expr {$i - 1}] 0] getBBox] xMax]}]]
+        set gap [um [expr {[[[lindex $ordered $i 0] getBBox] xMin] - [[[lindex $ordered [expr {$i - 1}] 0] getBBox] xMax]}]]
         set widest [expr {max($widest, $gap)}]
         if {$gap < 0} {
             set overlap 1
@@ -205,8 +209,68 @@ if {$design eq "cdr_lane"} {
 # ======================================================================
 
 # Chains are traced through the netlist from scan_in to scan_out, through
-# lockup latches and the port buffer. At the partition each chain leaves
-# room for the top's flops on the same top chain.
+# lockup latches and buffers. At the top a chain passes through a
+# partition from its scan_in[j] to its scan_out[j], and the partition's
+# own chain length is taken from its scan report. At the partition each
+# chain leaves room for the top's flops on the same top chain.
+set lane_length [dict create]
+if {$design eq "cdr_quad"} {
+    set lane_report ""
+    if {[info exists ::env(ODB)]} {
+        set lane_report [file join [file dirname [file dirname $::env(ODB)]] cdr_lane reports scan_chains.rpt]
+    }
+    if {$lane_report ne "" && [file exists $lane_report]} {
+        set file [open $lane_report]
+        foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+            if {[regexp {^(\d+)\s+(\d+)\s} $line -> chain flops]} {
+                dict set lane_length $chain $flops
+            }
+        }
+        close $file
+    }
+    verdict partition_chains [expr {[dict size $lane_length] == 16}] \
+        "[dict size $lane_length] partition chains read from $lane_report"
+}
+
+# From a net, the next scan element is found through buffers only: a
+# scan input, a lockup latch, a partition's scan_in or the scan_out port.
+# Repair buffers may sit on a scan hop and also drive functional loads.
+proc next_scan_element {net port_name} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port_name} {
+                return [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set pin  [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {$pin eq "SI"} {
+                return [list flop $inst]
+            } elseif {[string match DLLx1* $cell] && $pin eq "D"} {
+                return [list latch $inst]
+            } elseif {$cell eq "cdr_lane" && [string match scan_in* $pin]} {
+                return [list partition $iterm]
+            } elseif {[string match BUFx* $cell] && $pin eq "A"} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return {}
+}
+
 set room [expr {$design eq "cdr_lane" ? $chain_limit_target - $top_flops_per_chain : $chain_limit_target}]
 set longest 0
 set broken {}
@@ -220,29 +284,20 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     set flops 0
     set ended 0
     for {set step 0} {$step < 2000 && !$ended} {incr step} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            if {$pin eq "SI"} {
-                set next [[$inst findITerm QN] getNet]
-                incr flops
-            } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
-                set next [[$inst findITerm Q] getNet]
-            } elseif {[string match scan_out_buffer_* [$inst getName]] && $pin eq "A"} {
-                set next [[$inst findITerm Y] getNet]
+        lassign [next_scan_element $net "scan_out\[$c\]"] kind object
+        switch -- $kind {
+            port      { set ended 1 }
+            flop      { set net [[$object findITerm QN] getNet]; incr flops }
+            latch     { set net [[$object findITerm Q] getNet] }
+            partition {
+                regexp {\[(\d+)\]} [[$object getMTerm] getName] -> j
+                set net [[[$object getInst] findITerm "scan_out\[$j\]"] getNet]
+                incr flops [expr {[dict exists $lane_length $j] ? [dict get $lane_length $j] : 0}]
             }
+            default   { break }
         }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$c\]"} {
-                set ended 1
-            }
-        }
-        if {!$ended} {
-            if {$next eq "" || $next eq "NULL"} {
-                break
-            }
-            set net $next
+        if {$net eq "NULL"} {
+            break
         }
     }
     if {!$ended} {
@@ -252,7 +307,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 }
 verdict chain_setting [expr {$chain_limit == $chain_limit_target}] "flow limit $chain_limit"
 verdict chains [expr {[llength $broken] == 0 && $longest <= $room}] \
-    "$scan_chains chains, longest $longest flops (room $room), [llength $broken] broken"
+    "$scan_chains chains, longest $longest flops (room $room), [llength $broken] broken [lrange $broken 0 7]"
 
 # ======================================================================
 # Verdict

@@ -6,4 +6,4 @@ set build_dir $::env(BUILD_DIR)
 source [file dirname [file normalize [info script]]]/platform.tcl
 
 read_db $build_dir/3_place.odb
-write_abstract_lef -bloat_occupied_layers $build_dir/cdr_lane.lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cdr_lane.lef

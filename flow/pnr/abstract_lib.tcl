@@ -16,4 +16,4 @@ source $script_dir/rc.tcl
 # be counted into every arc and make hold at the top look better than it is.
 read_checked_sdc $::env(SDC)
 estimate_parasitics -placement
-write_timing_model -library_name cdr_lane_$corner -cell_name cdr_lane $build_dir/cdr_lane_$corner.lib
+write_timing_model -library_name cdr_lane_$corner -cell_name cdr_lane $::env(VIEWS_DIR)/cdr_lane_$corner.lib

@@ -7,33 +7,84 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# No M6 straps anywhere at the top, because the neighbor's bus crosses the
-# band on M6. M5 straps feed the SRAMs' M4 pins, M7 to M9 cover the die.
+# ======================================================================
+# Bus paths kept free of M6 straps
+# ======================================================================
+
+# The neighbor's bus crosses the band on M6 over the SRAM row and on M4 in
+# the corridor above the monitor SRAMs. A temporary M6 blockage over both,
+# across the whole die, makes pdngen cut its M6 straps there. It is removed
+# again after pdngen, so that the router may use those tracks.
+set sram_bottom ""
+set monitor_top ""
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![string match fakeram* $cell]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {$sram_bottom eq "" || [$box yMin] < $sram_bottom} {
+        set sram_bottom [$box yMin]
+    }
+    if {$cell eq "fakeram_256x64" && ($monitor_top eq "" || [$box yMax] > $monitor_top)} {
+        set monitor_top [$box yMax]
+    }
+}
+set die         [$block getDieArea]
+set bus_bottom  $sram_bottom
+set bus_top     [expr {$monitor_top + round($corridor_height_um * $dbu)}]
+set bus_keepout [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+                     [$die xMin] $bus_bottom [$die xMax] $bus_top]
+
+# The M6 pitch is the lane's, with its phase set so that one VDD and VSS
+# pair lies in the middle of the north strip above the corridor.
+set m6_pitch      5.4
+set m6_pair       [expr {0.288 + 0.096 + 0.288}]
+set core          [$block getCoreArea]
+set north_middle  [expr {($bus_top + [$core yMax]) / 2.0 / $dbu}]
+set m6_offset     [expr {fmod($north_middle - $m6_pair / 2 - double([$core yMin]) / $dbu, $m6_pitch)}]
+puts [format "M6 bus keep-out         %10.3f to %.3f um" [expr {double($bus_bottom) / $dbu}] [expr {double($bus_top) / $dbu}]]
+puts [format "M6 strap offset         %10.3f um" $m6_offset]
+
+# ======================================================================
+# Core grid
+# ======================================================================
+
+# M5 straps run the full height of the band and over the SRAMs, where
+# they tie the SRAMs' M4 pins up. M6 joins them to M7 in the strips south
+# and north of the bus paths and in the channels beside the partitions.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# The default via arrays break the deck's cut spacing on V8.
+# The default via arrays break the deck's cut spacing from V5 upwards.
+add_pdn_connect -grid top -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins are M4 shapes, joined from the M5 straps.
+# ======================================================================
+# Macro grids
+# ======================================================================
+
+# SRAM supply pins are M4 shapes, joined from the core's M5 straps.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} \
     -orient {R0 MY} -halo [lrepeat 4 $macro_halo_um] -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Lane supply pins are its M6 straps, joined from the M7 straps. The cut
-# pitch keeps V6 at the deck's spacing.
+# Lane supply pins are its M6 straps, joined from the M7 straps.
 define_pdn_grid -name lane -macro -cells cdr_lane -orient {R0} -halo {0 0 0 0} -voltage_domains CORE
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
+
 pdngen
+odb::dbObstruction_destroy $bus_keepout
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $build_dir/reports/grid_$net.rpt

@@ -25,6 +25,25 @@ proc read_checked_sdc {sdc_file} {
     }
 }
 
+# check_setup lists a setup pin of a hardened block when its only arrival
+# comes from an unclocked port through set_max_delay (the asynchronous lane
+# resets). Such a pin is kept only if a max-delay path with a finite slack
+# really ends on it.
+proc timed_by_path_delay {pin_name} {
+    if {[llength [get_pins -quiet $pin_name]] == 0} {
+        return 0
+    }
+    set paths [find_timing_paths -path_delay max -to [get_pins $pin_name] -unconstrained]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && abs($slack) < 1e20
+            && [get_full_name [get_property $path endpoint]] eq $pin_name} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Before stitching, the SI pins of the scan flops are open and are the only
 # endpoints that may be unconstrained.
 proc check_constrained {report_file {open_scan_inputs 0}} {
@@ -36,6 +55,9 @@ proc check_constrained {report_file {open_scan_inputs 0}} {
             continue
         }
         if {$open_scan_inputs && [string match */SI $line]} {
+            continue
+        }
+        if {[timed_by_path_delay $line]} {
             continue
         }
         lappend faults $line

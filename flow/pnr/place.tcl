@@ -37,7 +37,11 @@ global_placement -timing_driven -routability_driven \
 # Scan chains
 # ======================================================================
 
-source $script_dir/scan_stitch.tcl
+if {$design eq "cdr_quad"} {
+    source $script_dir/cdr_quad.scan.tcl
+} else {
+    source $script_dir/scan_stitch.tcl
+}
 
 # ======================================================================
 # Electrical repair and legal placement

@@ -63,5 +63,35 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # ======================================================================
 
 # A trial global route judges congestion only; the checkpoint above holds
-# no routes.
-global_route -allow_congestion -congestion_report_file $build_dir/reports/place_congestion.rpt
+# no routes. Its resource and overflow tables are printed only with
+# -verbose, and the congestion file is written only when a tile overflows.
+# The stock 50 rip-up rounds are kept. At the top the first routes cross
+# the partitions, where M2 to M6 have no capacity, and 10 rounds still left
+# 17,212 overflows that 19 rounds cleared.
+tee -variable route_log [list global_route -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/place_congestion.rpt]
+set route_report [open $build_dir/reports/place_global_route.rpt w]
+puts $route_report $route_log
+close $route_report
+
+set overflow ""
+foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> resource demand usage max_h max_v total]} {
+        set overflow $total
+    }
+}
+if {$overflow eq ""} {
+    stop_flow "no congestion table in $build_dir/reports/place_global_route.rpt"
+}
+set summary [open $build_dir/reports/place_summary.rpt a]
+puts $summary [format "%-24s %12.2f" route_usage_pct $usage]
+puts $summary [format "%-24s %12d" route_overflow $overflow]
+close $summary
+
+# ======================================================================
+# Layout picture
+# ======================================================================
+
+# Supply nets are hidden, or the straps cover the cells.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build_dir/reports/place_layout.png

@@ -8,40 +8,7 @@
 # chain heads. No chain ends on the first stage of a sync_2ff, whose
 # output would then be read asynchronously at scan_out.
 
-proc flop_domain {inst} {
-    set names {}
-    foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
-        set name [get_name $clock]
-        if {$name ne "sclk"} {
-            lappend names $name
-        }
-    }
-    if {[llength $names] == 0} {
-        return sclk
-    }
-    return [join [lsort -unique $names] +]
-}
-
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Boustrophedon order over horizontal bands, so that each hop is short.
-proc serpentine {insts band_height} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [inst_center $inst] x y
-        set band [expr {int($y / $band_height)}]
-        set key [expr {$band % 2 == 0 ? $x : -$x}]
-        lappend keyed [list $band $key $inst]
-    }
-    set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
-    }
-    return $ordered
-}
+source $script_dir/scan_procs.tcl
 
 set dbu          [$block getDefUnits]
 set band_height  [expr {5 * $dbu}]
@@ -52,23 +19,7 @@ set chain_room   [expr {$design eq "cdr_lane" ? $chain_limit - $top_flops_per_ch
 # Scan flops by domain and edge
 # ======================================================================
 
-set first_stages {}
-foreach sync_path [module_instances $netlist $design sync_2ff*] {
-    foreach inst [$block getInsts] {
-        if {![string match "$sync_path/*" [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
-            continue
-        }
-        set driver_inside 0
-        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match "$sync_path/*" [[$iterm getInst] getName]]} {
-                set driver_inside 1
-            }
-        }
-        if {!$driver_inside} {
-            dict set first_stages [$inst getName] 1
-        }
-    }
-}
+set first_stages [sync_first_stages $netlist $design $block]
 
 set domains [dict create]
 foreach inst [$block getInsts] {
