@@ -91,9 +91,12 @@ check-early-cdr_lane: build/cdr_lane/3_place.odb
 check-early-cdr_quad: build/cdr_quad/1_synth.v
 	signoff run signoff/cdr_quad.toml --early $< -j $(THREADS) --out build/signoff_ci/cdr_quad.early
 
-# Runs every check even after one fails, and fails if any did.
+# Runs every check even after one fails, and fails if any did. Three jobs
+# of THREADS cores each keep the checks of both levels and the partition's
+# flow side by side.
 ci:
-	$(MAKE) -k check-bench check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad
+	$(MAKE) -k -j 3 --output-sync=target check-bench-cdr_lane check-bench-cdr_quad \
+	  check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad
 
 clean:
 	rm -rf build/cdr_lane build/cdr_quad build/signoff_ci $(STAMPS)

@@ -1784,6 +1784,24 @@ module cdr_quad_tb;
     for (int l = 0; l < LANES; l++)
       set_traffic(l, T_STRONG, 31, 1);
     wait_all_windows(30);
+
+    // Floor of channel b and a small tap variance
+    // VFLOOR_B = 0x018000 puts bit 15 just below the leading one, because the
+    // leading one itself never reaches the segment or t. With VAR_SHIFT at 0
+    // and bias level 13, |Zt| = 312 gives V_T = 95, leading one at bit 6.
+    for (int l = 0; l < LANES; l++) begin
+      set_traffic(l, T_ZERO, 0, 1);
+      write_word(l, A_GAIN, {16'd2000, 16'hFFFF, 16'd20000, 16'd20000});
+      reg_write(l, A_VFLOOR + 1, 32'h0001_8000);
+      reg_write(l, A_VFLOOR + 2, 32'h1);
+      reg_write(l, A_CTRL, (reg_copy[l][A_CTRL] & ~32'h7F72) | 32'h2);
+    end
+    for (int l = 0; l < LANES; l++)
+      set_traffic(l, T_STRONG, 20, 4);
+    wait_all_windows(12);
+    for (int l = 0; l < LANES; l++)
+      set_traffic(l, T_BIAS, 13, 5);
+    wait_all_windows(14);
     drain(6);
   endtask
 
