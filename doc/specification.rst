@@ -12,10 +12,11 @@ Quad CDR and Baseline Tracker: Specification
 The block recovers the sampling phase and tracks the baseline and the DFE
 tap 1 of four receive lanes of a 106.25 Gb/s PAM4 long-reach serdes. Each
 lane delivers 48 PAM4 decisions and 48 slicer errors on every cycle of its
-1.107 GHz lane clock. From these the lane forms a Mueller-Muller timing error
-and baseline and tap-1 error correlations, sums them over an update window of
-8 lane-clock cycles (384 symbols), and runs a four-state Kalman update that
-drives the phase-interpolator code and the baseline and tap trims.
+1.107 GHz lane clock. From the first 24 of them the lane forms a
+Mueller-Muller timing error and baseline and tap-1 error correlations, sums
+them over an update window of 8 lane-clock cycles (192 symbols), and runs a
+four-state Kalman update that drives the phase-interpolator code and the
+baseline and tap trims.
 
 The block is built in ASAP7 as two levels. The lane partition ``cdr_lane`` is
 hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top
@@ -164,7 +165,7 @@ the interface document, section 6.
 ---------------
 
 A slicer word holds ``N`` = ``DET_POSITIONS`` detector positions, with
-N = 48 in this design (24 to 48 are accepted). Position k = 0 is the earliest
+N = 24 in this design (24 to 48 are accepted). Position k = 0 is the earliest
 symbol of the word. Each of the 48 positions of the port carries a decision
 and an error:
 
@@ -175,10 +176,11 @@ and an error:
 
 The port register ``slicer_in`` loads a word only when ``slc_vld`` is 1 and
 otherwise holds the last valid word. Only valid words contribute to the
-window sums. The previous symbol of position 0 is position 47 of the
-previous valid word. After a lane reset it is taken as code 0 with error 0.
-With N below 48, positions N to 47 are not used, and position 0 still takes
-position 47 of the previous word as its previous symbol.
+window sums. Positions 0 to N-1 enter the sums, and positions N to 46 are
+not used. The previous symbol of position 0 is position 47 of the previous
+valid word for every N, so position 47 is registered although it enters no
+sum when N is below 48. After a lane reset the previous symbol is taken as
+code 0 with error 0.
 
 4.2 Detectors
 -------------
@@ -188,9 +190,9 @@ k = 0 to N-1, with (D(-1), e(-1)) the previous symbol:
 
 * tap-1 product: a(k) = e(k) * D(k-1)
 * Mueller-Muller term: t(k) = e(k) * D(k-1) - e(k-1) * D(k)
-* TED sum: T = sum of t(k), signed, 15 bits (|T| <= 48 x 189 = 9,072)
-* tap-1 sum: A = sum of a(k), signed, 14 bits (|A| <= 48 x 96 = 4,608)
-* baseline sum: B = sum of e(k), signed, 12 bits (|B| <= 48 x 32 = 1,536)
+* TED sum: T = sum of t(k), signed, 15 bits
+* tap-1 sum: A = sum of a(k), signed, 14 bits
+* baseline sum: B = sum of e(k), signed, 12 bits
 
 ``ted_mm`` forms the products a(k) and e(k-1) D(k) and sums the second of
 them, ``corr_tap1`` sums the products a(k) that ``ted_mm`` shares with it,
@@ -210,8 +212,8 @@ sums over the words captured in the window's 8 edges:
 * Zb = sum of B, 15 bits signed
 * Zt = sum of A, 17 bits signed
 
-The window sums are exact, so no detector or window stage loses a bit
-(section 5).
+The detector and window sums are exact for every N from 24 to 48. Their
+bounds are given in section 5.
 
 4.4 Innovation variance
 -----------------------
@@ -224,8 +226,9 @@ The window sums are exact, so no detector or window stage loses a bit
     V(w+1) = V(w) + ((q(w) - V(w)) >>> alpha)
 
 where ``alpha`` is ``CTRL.VAR_SHIFT`` (0 to 7) and the difference is taken
-in 25 bits. q fits in 23 bits because |Zp| <= 72,576. A reacquire (section
-4.7) replaces V(w-1) of the window at which it applies by ``VINIT_c``.
+in 25 bits. q fits in 23 bits for N up to 48, where \|Zp\| <= 72,576. A
+reacquire (section 4.7) replaces V(w-1) of the window at which it applies by
+``VINIT_c``.
 
 4.5 Reciprocal
 --------------
@@ -361,16 +364,22 @@ table. The method is that of "Automatic bit-width minimization framework
 based on information theoretic degradation measures": a stage is kept exact
 wherever the exact width costs less than a rounding stage, and elsewhere the
 rounding noise of a stage is held below the quantization noise of the
-signal that enters it.
+signal that enters it. The detector and window sums keep the widths needed
+at N = 48, so they hold for every accepted N. Their bounds are given for
+N = 24.
 
-=================  ==========  ===================================================
+=================  ==========  ======================================================
 Quantity           Width       Reason
-=================  ==========  ===================================================
+=================  ==========  ======================================================
 D(k), e(k)         3, 6        port format
-a(k)               8 signed    |e D| <= 96, exact
+a(k)               8 signed    \|e D\| <= 96, exact
 t(k)               9 signed    <= 189, exact
-T, A, B            15, 14, 12  sums of 48, exact
-Zp, Zt, Zb         18, 17, 15  sums of 8 words, exact
+T                  15 signed   \|T\| <= 24 x 189 = 4,536, exact up to 48 positions
+A                  14 signed   \|A\| <= 24 x 96 = 2,304, exact up to 48 positions
+B                  12 signed   \|B\| <= 24 x 32 = 768, exact up to 48 positions
+Zp                 18 signed   \|Zp\| <= 8 x 4,536 = 36,288, exact up to 48 positions
+Zt                 17 signed   \|Zt\| <= 8 x 2,304 = 18,432, exact up to 48 positions
+Zb                 15 signed   \|Zb\| <= 8 x 768 = 6,144, exact up to 48 positions
 q                  23          Z^2 / 1024: the dropped bits lie 17 bits below
                                the lock-time variance of about 35,000
 V                  23          holds q; alpha up to 7 adds no width
@@ -381,7 +390,7 @@ k                  16          gain word width
 dp .. dh           14 signed   step bound of 2 interpolator codes
 phase, freq        20, 20      4,096 counts an interpolator code
 base, tap          16, 16      8-bit trims with 8 bits of fraction
-=================  ==========  ===================================================
+=================  ==========  ======================================================
 
 The budget is computed by ``model/budget.py``, which measures the error of
 each rounding stage against the exact result over random and boundary

@@ -60,20 +60,26 @@ def extreme_sum(length, alpha, beta, gamma, sign):
 
 
 def detector_ranges(table):
+    # Below 48 positions the previous symbol of position 0 is position 47,
+    # which no sum contains, so every word of a window starts from a free
+    # symbol and the window range is that of one word times the edges.
     words = model.POSITIONS
-    window = model.POSITIONS * model.WINDOW_EDGES
+    if model.POSITIONS < model.PORT_POSITIONS:
+        window = (words, model.WINDOW_EDGES)
+    else:
+        window = (words * model.WINDOW_EDGES, 1)
     terms = [
-        ("T per word", 15, words, (1, 1, 0)),
-        ("A per word", 14, words, (1, 0, 0)),
-        ("B per word", 12, words, (0, 0, 1)),
+        ("T per word", 15, (words, 1), (1, 1, 0)),
+        ("A per word", 14, (words, 1), (1, 0, 0)),
+        ("B per word", 12, (words, 1), (0, 0, 1)),
         ("Zp per window", 18, window, (1, 1, 0)),
         ("Zt per window", 17, window, (1, 0, 0)),
         ("Zb per window", 15, window, (0, 0, 1)),
     ]
     ranges = {}
-    for name, bits, length, (alpha, beta, gamma) in terms:
-        high = extreme_sum(length, alpha, beta, gamma, 1)
-        low = extreme_sum(length, alpha, beta, gamma, -1)
+    for name, bits, (length, repeats), (alpha, beta, gamma) in terms:
+        high = repeats * extreme_sum(length, alpha, beta, gamma, 1)
+        low = repeats * extreme_sum(length, alpha, beta, gamma, -1)
         ranges[name] = (low, high)
         ok = signed_fits(low, bits) and signed_fits(high, bits)
         table.add("range " + name, "%d signed" % bits, 1, low, high,

@@ -15,7 +15,8 @@ COEF_PATH = os.path.join(REPO, "tests", "cases", "recip_coef.hex")
 # Widths, phases and reset values
 # ======================================================================
 
-POSITIONS       = 48
+POSITIONS       = 24
+PORT_POSITIONS  = 48
 WINDOW_EDGES    = 8
 SNAPSHOT_PHASE  = 4
 SEGMENTS        = 16
@@ -164,7 +165,7 @@ def coefficient_crc(path=None):
 
 def unpack_word(dec, err):
     symbols = []
-    for k in range(POSITIONS):
+    for k in range(PORT_POSITIONS):
         code = (dec >> (2 * k)) & 3
         symbols.append((2 * code - 3, to_signed(err >> (6 * k), 6)))
     return symbols
@@ -419,7 +420,7 @@ class Lane:
             if vld:
                 symbols = unpack_word(dec, err)
                 sums = word_sums(symbols, self.previous, self.positions)
-                self.previous = symbols[POSITIONS - 1]
+                self.previous = symbols[PORT_POSITIONS - 1]
                 self.port_word = (dec, err)
                 zp += sums[0]
                 zt += sums[1]
@@ -601,28 +602,36 @@ def selftest(coefficients):
     check = SelfTest()
 
     # one word, hand-computed sums
-    symbols = [(-3, 0)] * POSITIONS
+    symbols = [(-3, 0)] * PORT_POSITIONS
     symbols[0] = (3, 5)
     symbols[1] = (-1, -2)
-    symbols[47] = (1, 31)
+    symbols[23] = (1, 31)
+    symbols[30] = (3, 17)
+    symbols[47] = (-1, 9)
     # t(0)  = 5*(-3) - 0*3          = -15,  a(0)  = -15
     # t(1)  = -2*3 - 5*(-1)         = -1,   a(1)  = -6
     # t(2)  = 0 - (-2)*(-3)         = -6,   a(2)  = 0
-    # t(47) = 31*(-3) - 0           = -93,  a(47) = -93
+    # t(23) = 31*(-3) - 0           = -93,  a(23) = -93
+    # positions 30 and 47 lie outside the sums
     sums = word_sums(symbols, (-3, 0))
     check.expect("word T A B", sums, (-15 - 1 - 6 - 93, -15 - 6 - 93, 5 - 2 + 31))
     check.expect("pack and unpack", unpack_word(*pack_word(symbols)), symbols)
 
-    # previous symbol carried from position 47
-    follow = [(-3, 0)] * POSITIONS
+    # previous symbol carried from position 47, not from position 23
+    follow = [(-3, 0)] * PORT_POSITIONS
     follow[0] = (1, -4)
-    # t(0) = -4*1 - 31*1 = -35, t(1) = 0 - (-4)*(-3) = -12
-    check.expect("carry T", word_sums(follow, (1, 31))[0], -35 - 12)
+    # t(0) = -4*(-1) - 9*1 = -5, t(1) = 0 - (-4)*(-3) = -12, a(0) = 4
+    check.expect("carry T", word_sums(follow, (-1, 9))[0], -5 - 12)
+    lane = Lane(coefficients=coefficients)
+    carried = lane.run_window([pack_word(symbols) + (1,), (0, 0, 0), pack_word(follow) + (1,)]
+                              + [(0, 0, 0)] * (WINDOW_EDGES - 3))
+    check.expect("carry through an invalid word", carried.words[2], (-5 - 12, 4, -4))
+    check.expect("carry window sums", carried.z, (-115 - 17, 34 - 4, -114 + 4))
 
     # extreme word, every error -32 and every decision +3
-    extreme = [(3, -32)] * POSITIONS
-    check.expect("extreme B", word_sums(extreme, (3, -32))[2], -1536)
-    check.expect("extreme A", word_sums(extreme, (3, -32))[1], -4608)
+    extreme = [(3, -32)] * PORT_POSITIONS
+    check.expect("extreme B", word_sums(extreme, (3, -32))[2], -768)
+    check.expect("extreme A", word_sums(extreme, (3, -32))[1], -2304)
     check.expect("extreme T", word_sums(extreme, (3, -32))[0], 0)
 
     # reciprocal
@@ -672,11 +681,11 @@ def selftest(coefficients):
     k = (0xFFFF * coefficients.c0[0]) >> 16
     check.expect("first window variance", first.variance_used, [RESET_VINIT] * 3)
     check.expect("first window step", first.step, 0)
-    check.expect("first window sums", first.z, (96, -1536, 96 - 47 * 96))
+    check.expect("first window sums", first.z, (96, -768, 96 - 23 * 96))
     check.expect("first window y p", first.recip[0], (coefficients.c0[0], 15))
     check.expect("first window k", first.k, [k] * 4)
     check.expect("first window dp", first.steps[0], (k * 96) >> 17)
-    check.expect("first window db", first.steps[2], (k * -1536) >> 17)
+    check.expect("first window db", first.steps[2], (k * -768) >> 17)
     check.expect("first window phase", lane.phase, (k * 96) >> 17)
     second = lane.run_window(idle_window())
     check.expect("second window variance", second.variance_used, [RESET_VINIT] * 3)
@@ -684,14 +693,14 @@ def selftest(coefficients):
     check.expect("third window variance p", third.variance_used[0],
                  RESET_VINIT + ((first.q[0] - RESET_VINIT) >> 3))
     check.expect("third window variance b", third.variance_used[1],
-                 RESET_VINIT + ((1536 * 1536 // 1024 - RESET_VINIT) >> 3))
+                 RESET_VINIT + ((768 * 768 // 1024 - RESET_VINIT) >> 3))
 
     # state saturation, both ends, with the reciprocal input at its floor
     period = [(-3, 31), (-3, -31), (3, -31), (3, 31)]
-    ted_word = pack_word([period[k % 4] for k in range(POSITIONS)]) + (1,)
-    ted_negated = pack_word([(d, -e) for d, e in (period[k % 4] for k in range(POSITIONS))]) + (1,)
-    high_word = pack_word([(3, 31)] * POSITIONS) + (1,)
-    low_word = pack_word([(3, -32)] * POSITIONS) + (1,)
+    ted_word = pack_word([period[k % 4] for k in range(PORT_POSITIONS)]) + (1,)
+    ted_negated = pack_word([(d, -e) for d, e in (period[k % 4] for k in range(PORT_POSITIONS))]) + (1,)
+    high_word = pack_word([(3, 31)] * PORT_POSITIONS) + (1,)
+    low_word = pack_word([(3, -32)] * PORT_POSITIONS) + (1,)
     cases = [
         ("freq high", ted_word, "freq", (1 << 19) - 9, (1 << 19) - 1),
         ("freq low", ted_negated, "freq", -(1 << 19) + 9, -(1 << 19)),

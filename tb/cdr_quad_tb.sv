@@ -13,6 +13,7 @@ module cdr_quad_tb;
   // ====================================================================
 
   localparam int  LANES       = 4;
+  localparam int  POSITIONS   = 24;
   localparam int  RING        = 8192;
   localparam int  OBS_RING    = 64;
   localparam int  CHANGE_RING = 256;
@@ -352,7 +353,7 @@ module cdr_quad_tb;
     ted  = 0;
     tap1 = 0;
     base = 0;
-    for (int k = 0; k < 48; k++) begin
+    for (int k = 0; k < POSITIONS; k++) begin
       d    = 2 * int'(dec[2*k +: 2]) - 3;
       e    = int'($signed(err[6*k +: 6]));
       tap1 += e * d_prev;
@@ -361,6 +362,10 @@ module cdr_quad_tb;
       d_prev = d;
       e_prev = e;
     end
+
+    // Position 47 is carried to the next word even when it is not summed
+    d_prev = 2 * int'(dec[95:94]) - 3;
+    e_prev = int'($signed(err[287:282]));
   endfunction
 
   // --------------------------------------------------------------------
@@ -2046,7 +2051,7 @@ module cdr_quad_tb;
     end
     vector_cycles = int'(vector_mem[0][15:0]);
     windows       = int'(vector_mem[0][31:16]);
-    if (vector_mem[0][47:32] != 48 || windows * 8 > vector_cycles + 8 || windows > 900) begin
+    if (vector_mem[0][47:32] != 16'(POSITIONS) || windows * 8 > vector_cycles + 8 || windows > 900) begin
       fail($sformatf("vector header %016h not understood", vector_mem[0][63:0]));
       return;
     end

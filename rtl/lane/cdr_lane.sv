@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module cdr_lane #(
-  parameter int DET_POSITIONS = 48
+  parameter int DET_POSITIONS = 24
 ) (
   input  logic         lclk,
   input  logic         rst_n,

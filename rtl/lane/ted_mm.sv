@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module ted_mm #(
-  parameter int DET_POSITIONS = 48
+  parameter int DET_POSITIONS = 24
 ) (
   input  logic                       lclk,
   input  logic                       rst_n,
@@ -95,7 +95,7 @@ module ted_mm #(
     .sum_vld  (ted_vld)
   );
 
-  // |L| is at most 48 x 96, so 14 bits hold it exactly.
+  // |L| is at most 48 x 96 at the largest N, so 14 bits hold it exactly.
   assign ted_sum = {lag_sum[13], lag_sum};
 
 endmodule

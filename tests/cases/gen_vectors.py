@@ -21,7 +21,7 @@ at least 0x2000 entries. Lines starting with // are comments.
 
   address           content
   0x0000            header: [15:0] slicer cycles, [31:16] windows,
-                    [47:32] DET_POSITIONS (48), [63:48] gain entries (128)
+                    [47:32] DET_POSITIONS (24), [63:48] gain entries (128)
   0x0001 + e        gain table entry e (0 to 127), 64 bits:
                     [15:0] g_phase, [31:16] g_freq, [47:32] g_base, [63:48] g_tap
   0x0100 + w        expected result of window w, 192 bits:
@@ -41,6 +41,8 @@ by the partition's port register at lclk edge k0+8+j, where k0 is the first
 lclk rising edge after rst_n rises, so cycle 0 is phase 0 of window 0.
 slc_vld is held low before cycle 0 and after the last cycle. The update of
 window w reaches the afe_ ports at phase 2 of window w+2 (edge k0+8+8w+18).
+Positions 24 to 46 of a valid word carry random symbols that enter no sum,
+and position 47 is the previous symbol of position 0 of the next valid word.
 """
 
 # ======================================================================
@@ -82,7 +84,10 @@ class Stimulus:
                 continue
             symbols = []
             level_prev = self.level_prev
-            for _ in range(model.POSITIONS):
+            for k in range(model.PORT_POSITIONS):
+                if model.POSITIONS <= k < model.PORT_POSITIONS - 1:
+                    symbols.append((self.rng.choice(LEVELS), self.rng.randint(-32, 31)))
+                    continue
                 level = self.level_next
                 self.level_next = self.rng.choice(LEVELS)
                 if zero:
@@ -104,12 +109,12 @@ class Stimulus:
         period = [(-3, 31), (-3, -32), (3, -32), (3, 31)]
         for edge in range(model.WINDOW_EDGES):
             if edge < 5:
-                symbols = [period[k % 4] for k in range(model.POSITIONS)]
+                symbols = [period[k % 4] for k in range(model.PORT_POSITIONS)]
                 if sign < 0:
                     symbols = [(level, -1 - error) for level, error in symbols]
             else:
                 error = 31 if (edge + (sign < 0)) % 2 else -32
-                symbols = [(self.rng.choice(LEVELS), error) for _ in range(model.POSITIONS)]
+                symbols = [(self.rng.choice(LEVELS), error) for _ in range(model.PORT_POSITIONS)]
             words.append(model.pack_word(symbols) + (1,))
             self.level_prev = symbols[-1][0]
         return words
@@ -237,10 +242,12 @@ def coverage(results, windows):
         empty += all(not word[2] for word in words)
         for word, sums in zip(words, r.words):
             if word[2]:
-                errors.update(error for _, error in model.unpack_word(word[0], word[1]))
+                symbols = model.unpack_word(word[0], word[1])[:model.POSITIONS]
+                errors.update(error for _, error in symbols)
                 ted = max(ted, abs(sums[0]))
     items.append(("errors -32 and +31", -32 in errors and 31 in errors))
-    items.append(("|T| of 9000 or more", ted >= 9000))
+    # 189 per position bounds |T| at 4,536 for 24 positions
+    items.append(("|T| of 4500 or more", ted >= 4500))
     items.append(("invalid words and an empty window", invalid > 0 and empty > 0))
 
     for index, name in enumerate(("dp", "df", "db", "dh")):
