@@ -56,8 +56,10 @@ Port           Width  Dir   Edge       Function
 =============  =====  ====  =========  =============================================
 lclk           1      in    south      lane clock (sclk in shift)
 rst_n          1      in    south      lane reset, active low
-slc_dec        96     in    south      decisions, position order along the edge
-slc_err        288    in    south      errors, position order along the edge
+slc_dec        96     in    south      decisions, position order along the edge;
+                                       positions 24 to 46 are not used
+slc_err        288    in    south      errors, position order along the edge;
+                                       positions 24 to 46 are not used
 slc_vld        1      in    south      word valid
 afe_pi         8      out   south      interpolator code
 afe_bl         8      out   south      baseline trim

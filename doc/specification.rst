@@ -14,7 +14,8 @@ tap 1 of four receive lanes of a 106.25 Gb/s PAM4 long-reach serdes. Each
 lane delivers 48 PAM4 decisions and 48 slicer errors on every cycle of its
 1.107 GHz lane clock. From the first 24 of them the lane forms a
 Mueller-Muller timing error and baseline and tap-1 error correlations, sums
-them over an update window of 8 lane-clock cycles (192 symbols), and runs a
+them over an update window of 8 lane-clock cycles (384 symbols, of which 192
+enter the detectors), and runs a
 four-state Kalman update that drives the phase-interpolator code and the
 baseline and tap trims.
 
