@@ -13,19 +13,59 @@ times, under a top `cdr_quad` with eight SRAMs, a register port and a
 ![Placed cdr_lane](doc/images/cdr_lane_placed.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-run at full size through global placement of both levels; clock trees,
+run at full size through global placement of both levels. Clock trees,
 routing, GDS and the sign-off run are still to come.
 
 ## Targets and results
 
-The figures below come from commit FIGURES_COMMIT and name the run that
+The figures below come from commit c20d593 and name the run that
 gave each. Runs are described in `runs/`.
 
-TARGET_TABLE
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Loop latency | at most 20 lclk cycles | 12 on every window | bench, `test=workload` |
+| Update interval | one update per 8 lclk cycles | 8 | bench, `test=workload` |
+| Setup at placement, cdr_lane (SS) | within 5% of each period | lclk +81.1 ps, hclk +259.8 ps | run 04 |
+| Setup at placement, cdr_quad (SS) | within 5% of each period | lclk0..3 -83.5, -52.2, -69.2, -51.9 ps; fclk -505.1 ps; sclk -1,482 ps | run 05 (missed) |
+| Setup and hold, both modes, SS and FF | no negative slack at sign-off | not run: no clock tree yet | -- |
+| Insertion delay and skew | 350/420 ps, 80 ps within a level, 100 ps across | not measured | -- |
+| Hold-buffer area | under 8% of cell area per level | not measured | -- |
+| SLVT share | at most 35% of instances | 0% at synthesis, both levels | run 04 |
+| Partition utilization | 54% | 47.5% at placement (sized for 54% after tree and repair) | run 04 |
+| Channels between partitions | at most 12 um | 10 um | run 05 |
+| Routing layers | M2-M6 partition, M2-M7 top | set in the flow and held by the floorplan check; nothing routed yet | run 04, run 05 |
+| Static IR drop | 3% (0.6% partition, 2.4% top) | not run | -- |
+| Scan chains | at most 400 flops, across levels | partition 237, top 276 with 128 lockup latches | run 04, run 05 |
+| Partition size (estimate) | about 27,000 instances | 45,201 placed, 44,173 synthesized, at 24 detector positions | run 04 |
+| Top own logic (estimate) | about 14,000 instances | 8,858 synthesized cells | run 05 |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification, interface and review record; the bit-accurate
+reference model and error budget; the RTL of both levels at full size; the
+self-checking testbench (nine runs, all passing, mutants over the bar at
+both levels); the constraints of both modes at both levels; the flow
+through global placement of both levels on designed floorplans; CI.
+
+Open, with the reason:
+
+- The partition is 1.67 times its instance estimate. The hclk update
+  path, the reciprocal and the lane registers alone hold about 38,500
+  cells, so 24 detector positions, the nearest accepted figure, still
+  leaves it over (run 04). The shared reciprocal of the plan could not be
+  scheduled within the window under the present reacquire rule.
+- Top setup at placement misses by up to 9% on the lane clocks and far on
+  fclk and sclk (run 05): partition outputs through `lane_bridge` into the
+  half-cycle SRAM registers, scan hops from lockup latches into the bus
+  pipeline that the flow SDC times as functional crossings, and the
+  `scan_en` fan-out into the falling-edge SRAM registers.
+- Clock trees, routing, GDS, hand-off views, the sign-off run at both
+  levels and the project's own scripts for flat timing, insertion and
+  skew, hold-buffer classes and the four-state reset simulation are not
+  built yet. Coverage is not yet in CI (from RTL freeze on). RTL freeze is
+  not declared.
+- The testbench drives test_mode at 0 only, so the divider's test-mode
+  path is not simulated (a surviving mutant shows it).
 
 ## Building
 
