@@ -74,7 +74,7 @@ synth: build/$(DESIGN)/1_synth.v
 # ======================================================================
 
 comma := ,
-SIGNOFF_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+SIGNOFF_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 LEVELS         := cdr_lane cdr_quad
 
 check-bench: $(addprefix check-bench-,$(LEVELS))

@@ -36,6 +36,7 @@ gave each. Runs are described in `runs/`.
 | Routing layers | M2-M6 partition, M2-M7 top | set in the flow and held by the floorplan check; nothing routed yet | run 04, run 05 |
 | Static IR drop | 3% (0.6% partition, 2.4% top) | not run | -- |
 | Scan chains | at most 400 flops, across levels | partition 237, top 276 with 128 lockup latches | run 04, run 05 |
+| Coverage | 90% of lines and branches | quad 99.7% lines, 99.7% branches; lane 100%, 100% | signoff coverage, commit f4ba1a7 |
 | Partition size (estimate) | about 27,000 instances | 45,201 placed, 44,173 synthesized, at 24 detector positions | run 04 |
 | Top own logic (estimate) | about 14,000 instances | 8,858 synthesized cells | run 05 |
 
@@ -62,8 +63,7 @@ Open, with the reason:
 - Clock trees, routing, GDS, hand-off views, the sign-off run at both
   levels and the project's own scripts for flat timing, insertion and
   skew, hold-buffer classes and the four-state reset simulation are not
-  built yet. Coverage is not yet in CI (from RTL freeze on). RTL freeze is
-  not declared.
+  built yet. RTL freeze is not declared; coverage already runs in CI.
 - The testbench drives test_mode at 0 only, so the divider's test-mode
   path is not simulated (a surviving mutant shows it).
 
@@ -77,7 +77,7 @@ generators.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, the partition through global placement, early sign-off checks of both levels, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, and the floorplan check |
 | `make synth DESIGN=cdr_lane` | synthesis of one level into `build/<level>/1_synth.v` |
 | `make build/cdr_lane/3_place.odb` | floorplan, scan and global placement of the partition |
 | `make build/cdr_quad/3_place.odb` | the same for the top, on the partition's abstract |
