@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: floorplan place abstract check-floorplan check-floorplan-bad check-sdc-bad
+.PHONY: cts route
 
 PNR_DIR     := flow/pnr
 PNR_SHARED  := $(filter-out $(PNR_DIR)/cdr_% $(PNR_DIR)/abstract_%,$(sort $(wildcard $(PNR_DIR)/*.tcl)))
@@ -41,6 +42,16 @@ build/cdr_lane/3_place.odb: build/cdr_lane/2_floorplan.odb \
 	$(call run_stage,cdr_lane,place)
 	cat build/cdr_lane/reports/place_summary.rpt
 
+build/cdr_lane/4_cts.odb: build/cdr_lane/3_place.odb \
+    $(call stamp,cdr_lane.cts,$(call level_scripts,cdr_lane) constraints/cdr_lane.sdc,)
+	$(call run_stage,cdr_lane,cts)
+	cat build/cdr_lane/reports/cts_summary.rpt
+
+build/cdr_lane/5_route.odb: build/cdr_lane/4_cts.odb \
+    $(call stamp,cdr_lane.route,$(call level_scripts,cdr_lane) constraints/cdr_lane.sdc,)
+	$(call run_stage,cdr_lane,route)
+	cat build/cdr_lane/reports/route_summary.rpt
+
 # The timing views are written from the flow SDC without its driving
 # cells, one corner a session.
 build/cdr_lane/abstract.sdc: constraints/cdr_lane.sdc
@@ -73,6 +84,8 @@ build/cdr_quad/3_place.odb: build/cdr_quad/2_floorplan.odb \
 
 floorplan: build/$(DESIGN)/2_floorplan.odb
 place: build/$(DESIGN)/3_place.odb
+cts: build/$(DESIGN)/4_cts.odb
+route: build/$(DESIGN)/5_route.odb
 
 # ======================================================================
 # Floorplan check of CI

@@ -10,7 +10,8 @@ Every run of the flow that decided something is listed in the following
 table. Slack figures are setup at the SS corner with the flow SDC, ideal
 clocks and estimated parasitics, unless the stage says otherwise. For the
 top, WNS lclk is the worst lane clock and TNS is that of fclk, its worst
-clock. A dash means that the stage did not produce the figure.
+clock. Hold is the worst hold slack in ps over the corners. A dash means
+that the stage did not produce the figure.
 
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================
 Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Hold  Overflow  DRC   Area (um2)   Record
@@ -20,4 +21,5 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 03    cdr_quad   48        placement   -94.6 ps     --           -34,788 ps   --    17,212    --    2,283        03_top_placement.rst
 04    cdr_lane   24        placement   +81.1 ps     +259.8 ps    0 ps         --    0         --    5,663        04_detector_positions.rst
 05    cdr_quad   24        placement   -83.5 ps     --           -29,990 ps   --    0         --    2,167        05_top_placement_24.rst
+06    cdr_lane   24        route       +3.4 ps      +37.8 ps     0 ps         -36   0         0     --           06_lane_route.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================

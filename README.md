@@ -13,8 +13,9 @@ times, under a top `cdr_quad` with eight SRAMs, a register port and a
 ![Placed cdr_lane](doc/images/cdr_lane_placed.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and flow
-run at full size through global placement of both levels. Clock trees,
-routing, GDS and the sign-off run are still to come.
+run at full size through global placement of both levels, and the
+partition has a first clock tree and a clean route that still misses hold.
+GDS and the sign-off run are still to come.
 
 ## Targets and results
 
@@ -27,13 +28,13 @@ gave each. Runs are described in `runs/`.
 | Update interval | one update per 8 lclk cycles | 8 | bench, `test=workload` |
 | Setup at placement, cdr_lane (SS) | within 5% of each period | lclk +81.1 ps, hclk +259.8 ps | run 04 |
 | Setup at placement, cdr_quad (SS) | within 5% of each period | lclk0..3 -83.5, -52.2, -69.2, -51.9 ps; fclk -505.1 ps; sclk -1,482 ps | run 05 (missed) |
-| Setup and hold, both modes, SS and FF | no negative slack at sign-off | not run: no clock tree yet | -- |
-| Insertion delay and skew | 350/420 ps, 80 ps within a level, 100 ps across | not measured | -- |
-| Hold-buffer area | under 8% of cell area per level | not measured | -- |
+| Setup and hold, both modes, SS and FF | no negative slack at sign-off | partition after route, extracted: setup +3.4 ps (lclk), hold -36.2 ps (SS, sclk) and -24.0 ps (FF, lclk); sign-off not run | run 06 |
+| Insertion delay and skew | partition 250 ps lclk, 320 ps hclk; 80 ps within a level | partition at SS: lclk 390.5 ps mean, 65 ps spread; hclk 337.6 ps, 74 ps | run 06 (missed) |
+| Hold-buffer area | under 8% of cell area per level | partition 4.3% after the tree (2,585 buffers), not yet by class | run 06 |
 | SLVT share | at most 35% of instances | 0% at synthesis, both levels | run 04 |
 | Partition utilization | 54% | 47.5% at placement (sized for 54% after tree and repair) | run 04 |
 | Channels between partitions | at most 12 um | 10 um | run 05 |
-| Routing layers | M2-M6 partition, M2-M7 top | set in the flow and held by the floorplan check; nothing routed yet | run 04, run 05 |
+| Routing layers | M2-M6 partition, M2-M7 top | partition routed on M2-M6 with 0 violations; top not routed | run 06 |
 | Static IR drop | 3% (0.6% partition, 2.4% top) | not run | -- |
 | Scan chains | at most 400 flops, across levels | partition 237, top 276 with 128 lockup latches | run 04, run 05 |
 | Coverage | 90% of lines and branches | quad 99.7% lines, 99.7% branches; lane 100%, 100% | signoff coverage, commit f4ba1a7 |
@@ -60,7 +61,9 @@ Open, with the reason:
   half-cycle SRAM registers, scan hops from lockup latches into the bus
   pipeline that the flow SDC times as functional crossings, and the
   `scan_en` fan-out into the falling-edge SRAM registers.
-- Clock trees, routing, GDS, hand-off views, the sign-off run at both
+- The partition's first route (run 06) misses hold at both corners and
+  its tree is over the insertion budget. The top has no tree or route.
+- GDS, hand-off views, the sign-off run at both
   levels and the project's own scripts for flat timing, insertion and
   skew, hold-buffer classes and the four-state reset simulation are not
   built yet. RTL freeze is not declared; coverage already runs in CI.
