@@ -44,4 +44,7 @@ divider's mux.
 
 The next run repairs hold one corner a session on extracted parasitics and
 builds the lclk and hclk trees without the padding. Antennas, fill, the
-hold-buffer classes and sign-off were not run.
+hold-buffer classes and sign-off were not run. After the run the scripts
+were edited in their comments and in how the root buffer is found (now by
+name); the run found the same buffer, and the committed scripts have not
+been run again.

@@ -19,8 +19,9 @@ GDS and the sign-off run are still to come.
 
 ## Targets and results
 
-The figures below come from commit c20d593 and name the run that
-gave each. Runs are described in `runs/`.
+The figures below come from commit c20d593 (bench, runs 04 and 05) and
+commit 16dc923 (run 06), and name the run that gave each. Runs are
+described in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
