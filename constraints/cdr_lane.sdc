@@ -111,7 +111,7 @@ if {$sdc_mode ne "shift"} {
   set_input_delay  {*}$lane -min 0    $gain_in
   set_input_delay  {*}$lane -max 550  $gain_in
   set_output_delay {*}$lane -min 0    $monitor
-  set_output_delay {*}$lane -max 500  $monitor
+  set_output_delay {*}$lane -max 650  $monitor
 }
 
 # Scan ports in functional mode, 40% of the lane clock period

@@ -93,6 +93,12 @@ Every clock must run while its reset is asserted and for 12 cycles after
 its release. A reset can be asserted at any time and is released
 synchronously inside the block.
 
+At power-on, no lane reset may be released before ``reg_rst_n`` has been
+asserted for 4 ``rclk`` cycles. Until the register port's own reset has
+taken effect, its request flip-flops hold unknown values, and a lane that
+is already running would take one for a register access. Once the register
+port has been reset, each reset can be asserted and released on its own.
+
 3.2 Synchronizers
 -----------------
 
@@ -489,7 +495,10 @@ Hold is handled as follows for the four known risks.
 3. SRAM pins: each SRAM's address, data and enables are registered next to
    it on the falling edge of the lane clock, so the SRAM clock may arrive up
    to 595 ps late without hold buffers, and setup keeps half a period plus
-   that latency.
+   that latency. The partition's request and the register port's request
+   are registered separately, and the priority between them is applied
+   after the registers. The ``gt_`` and ``mon_`` ports therefore reach a
+   falling-edge register through one gate at most.
 4. Scan shift: a lockup latch (``DLLx1``) is placed where a chain changes
    clock tree or level, and chains are ordered by placement within a
    domain. The flow repairs against one SDC in which ``scan_en`` and
@@ -514,11 +523,11 @@ Port                Budget    Derivation
 slc\_ in            400 ps    top 360 ps, plus 40 ps for the top's port buffer and the
                               short route to the south pins
 afe\_ out           490 ps    top 450 ps, plus 40 ps for the same route
-cfg\_, mon\_        500 ps    registers at both ends; the top keeps about 400 ps for up
+cfg\_               500 ps    registers at both ends; the top keeps about 400 ps for up
                               to 150 um of route, clock-to-output (55 ps) and the
                               offset of its port register (45 ps)
-gt_ce, gt_addr      650 ps    the top captures them half a period later on its
-                              falling-edge registers beside the gain SRAM
+gt_ce, gt_addr,     650 ps    the top captures them half a period later on its
+mon\_                         falling-edge registers beside the gain and monitor SRAMs
 gt_rdata            550 ps    SRAM clock up to 245 ps late (595 against 350 ps), access
                               218 ps with 10% derate (240 ps), about 40 ps of route
 scan ports          as top    40% of the lane clock period in func, 4.0 ns in shift

@@ -57,10 +57,11 @@ name     = ["gt_rdata*"]
 modes    = ["func"]
 input_ns = [0.0, 0.550]
 
+# Captured at the top on the falling edge beside the monitor SRAM
 [[timing.port]]
 name      = ["mon_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]

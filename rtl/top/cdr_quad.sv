@@ -95,6 +95,8 @@ module cdr_quad (
   logic        monitor_we    [4];
   logic [7:0]  monitor_addr  [4];
   logic [63:0] monitor_wdata [4];
+  logic        capture_ready [4];
+  logic [7:0]  capture_addr  [4];
   logic [63:0] monitor_rdata [4];
 
   // Partition scan outputs, threaded through the top at stitching
@@ -173,9 +175,7 @@ module cdr_quad (
     .cfg_ack       (cfg_ack[0]),
     .cfg_rdata     (cfg_rdata[0]),
     .gt_ce         (gt_ce[0]),
-    .gt_addr       (gt_addr[0]),
     .mon_vld       (mon_vld[0]),
-    .mon_data      (mon_data[0]),
     .gain_ce       (gain_ce[0]),
     .gain_we       (gain_we[0]),
     .gain_addr     (gain_addr[0]),
@@ -185,28 +185,36 @@ module cdr_quad (
     .monitor_we    (monitor_we[0]),
     .monitor_addr  (monitor_addr[0]),
     .monitor_wdata (monitor_wdata[0]),
+    .capture_ready (capture_ready[0]),
+    .capture_addr  (capture_addr[0]),
     .monitor_rdata (monitor_rdata[0])
   );
 
   // Gain read data goes straight to the partition's port register
   sram_gain u_gain0 (
-    .clk   (lane_clk[0]),
-    .rst_n (lane_rst_n[0]),
-    .ce    (gain_ce[0]),
-    .we    (gain_we[0]),
-    .addr  (gain_addr[0]),
-    .wdata (gain_wdata[0]),
-    .rdata (gt_rdata[0])
+    .clk       (lane_clk[0]),
+    .rst_n     (lane_rst_n[0]),
+    .lane_ce   (gt_ce[0]),
+    .lane_addr (gt_addr[0]),
+    .reg_ce    (gain_ce[0]),
+    .reg_we    (gain_we[0]),
+    .reg_addr  (gain_addr[0]),
+    .reg_wdata (gain_wdata[0]),
+    .rdata     (gt_rdata[0])
   );
 
   sram_mon u_mon0 (
-    .clk   (lane_clk[0]),
-    .rst_n (lane_rst_n[0]),
-    .ce    (monitor_ce[0]),
-    .we    (monitor_we[0]),
-    .addr  (monitor_addr[0]),
-    .wdata (monitor_wdata[0]),
-    .rdata (monitor_rdata[0])
+    .clk           (lane_clk[0]),
+    .rst_n         (lane_rst_n[0]),
+    .capture_vld   (mon_vld[0]),
+    .capture_ready (capture_ready[0]),
+    .capture_addr  (capture_addr[0]),
+    .capture_data  (mon_data[0]),
+    .reg_ce        (monitor_ce[0]),
+    .reg_we        (monitor_we[0]),
+    .reg_addr      (monitor_addr[0]),
+    .reg_wdata     (monitor_wdata[0]),
+    .rdata         (monitor_rdata[0])
   );
 
   // ====================================================================
@@ -269,9 +277,7 @@ module cdr_quad (
     .cfg_ack       (cfg_ack[1]),
     .cfg_rdata     (cfg_rdata[1]),
     .gt_ce         (gt_ce[1]),
-    .gt_addr       (gt_addr[1]),
     .mon_vld       (mon_vld[1]),
-    .mon_data      (mon_data[1]),
     .gain_ce       (gain_ce[1]),
     .gain_we       (gain_we[1]),
     .gain_addr     (gain_addr[1]),
@@ -281,28 +287,36 @@ module cdr_quad (
     .monitor_we    (monitor_we[1]),
     .monitor_addr  (monitor_addr[1]),
     .monitor_wdata (monitor_wdata[1]),
+    .capture_ready (capture_ready[1]),
+    .capture_addr  (capture_addr[1]),
     .monitor_rdata (monitor_rdata[1])
   );
 
   // Gain read data goes straight to the partition's port register
   sram_gain u_gain1 (
-    .clk   (lane_clk[1]),
-    .rst_n (lane_rst_n[1]),
-    .ce    (gain_ce[1]),
-    .we    (gain_we[1]),
-    .addr  (gain_addr[1]),
-    .wdata (gain_wdata[1]),
-    .rdata (gt_rdata[1])
+    .clk       (lane_clk[1]),
+    .rst_n     (lane_rst_n[1]),
+    .lane_ce   (gt_ce[1]),
+    .lane_addr (gt_addr[1]),
+    .reg_ce    (gain_ce[1]),
+    .reg_we    (gain_we[1]),
+    .reg_addr  (gain_addr[1]),
+    .reg_wdata (gain_wdata[1]),
+    .rdata     (gt_rdata[1])
   );
 
   sram_mon u_mon1 (
-    .clk   (lane_clk[1]),
-    .rst_n (lane_rst_n[1]),
-    .ce    (monitor_ce[1]),
-    .we    (monitor_we[1]),
-    .addr  (monitor_addr[1]),
-    .wdata (monitor_wdata[1]),
-    .rdata (monitor_rdata[1])
+    .clk           (lane_clk[1]),
+    .rst_n         (lane_rst_n[1]),
+    .capture_vld   (mon_vld[1]),
+    .capture_ready (capture_ready[1]),
+    .capture_addr  (capture_addr[1]),
+    .capture_data  (mon_data[1]),
+    .reg_ce        (monitor_ce[1]),
+    .reg_we        (monitor_we[1]),
+    .reg_addr      (monitor_addr[1]),
+    .reg_wdata     (monitor_wdata[1]),
+    .rdata         (monitor_rdata[1])
   );
 
   // ====================================================================
@@ -365,9 +379,7 @@ module cdr_quad (
     .cfg_ack       (cfg_ack[2]),
     .cfg_rdata     (cfg_rdata[2]),
     .gt_ce         (gt_ce[2]),
-    .gt_addr       (gt_addr[2]),
     .mon_vld       (mon_vld[2]),
-    .mon_data      (mon_data[2]),
     .gain_ce       (gain_ce[2]),
     .gain_we       (gain_we[2]),
     .gain_addr     (gain_addr[2]),
@@ -377,28 +389,36 @@ module cdr_quad (
     .monitor_we    (monitor_we[2]),
     .monitor_addr  (monitor_addr[2]),
     .monitor_wdata (monitor_wdata[2]),
+    .capture_ready (capture_ready[2]),
+    .capture_addr  (capture_addr[2]),
     .monitor_rdata (monitor_rdata[2])
   );
 
   // Gain read data goes straight to the partition's port register
   sram_gain u_gain2 (
-    .clk   (lane_clk[2]),
-    .rst_n (lane_rst_n[2]),
-    .ce    (gain_ce[2]),
-    .we    (gain_we[2]),
-    .addr  (gain_addr[2]),
-    .wdata (gain_wdata[2]),
-    .rdata (gt_rdata[2])
+    .clk       (lane_clk[2]),
+    .rst_n     (lane_rst_n[2]),
+    .lane_ce   (gt_ce[2]),
+    .lane_addr (gt_addr[2]),
+    .reg_ce    (gain_ce[2]),
+    .reg_we    (gain_we[2]),
+    .reg_addr  (gain_addr[2]),
+    .reg_wdata (gain_wdata[2]),
+    .rdata     (gt_rdata[2])
   );
 
   sram_mon u_mon2 (
-    .clk   (lane_clk[2]),
-    .rst_n (lane_rst_n[2]),
-    .ce    (monitor_ce[2]),
-    .we    (monitor_we[2]),
-    .addr  (monitor_addr[2]),
-    .wdata (monitor_wdata[2]),
-    .rdata (monitor_rdata[2])
+    .clk           (lane_clk[2]),
+    .rst_n         (lane_rst_n[2]),
+    .capture_vld   (mon_vld[2]),
+    .capture_ready (capture_ready[2]),
+    .capture_addr  (capture_addr[2]),
+    .capture_data  (mon_data[2]),
+    .reg_ce        (monitor_ce[2]),
+    .reg_we        (monitor_we[2]),
+    .reg_addr      (monitor_addr[2]),
+    .reg_wdata     (monitor_wdata[2]),
+    .rdata         (monitor_rdata[2])
   );
 
   // ====================================================================
@@ -461,9 +481,7 @@ module cdr_quad (
     .cfg_ack       (cfg_ack[3]),
     .cfg_rdata     (cfg_rdata[3]),
     .gt_ce         (gt_ce[3]),
-    .gt_addr       (gt_addr[3]),
     .mon_vld       (mon_vld[3]),
-    .mon_data      (mon_data[3]),
     .gain_ce       (gain_ce[3]),
     .gain_we       (gain_we[3]),
     .gain_addr     (gain_addr[3]),
@@ -473,28 +491,36 @@ module cdr_quad (
     .monitor_we    (monitor_we[3]),
     .monitor_addr  (monitor_addr[3]),
     .monitor_wdata (monitor_wdata[3]),
+    .capture_ready (capture_ready[3]),
+    .capture_addr  (capture_addr[3]),
     .monitor_rdata (monitor_rdata[3])
   );
 
   // Gain read data goes straight to the partition's port register
   sram_gain u_gain3 (
-    .clk   (lane_clk[3]),
-    .rst_n (lane_rst_n[3]),
-    .ce    (gain_ce[3]),
-    .we    (gain_we[3]),
-    .addr  (gain_addr[3]),
-    .wdata (gain_wdata[3]),
-    .rdata (gt_rdata[3])
+    .clk       (lane_clk[3]),
+    .rst_n     (lane_rst_n[3]),
+    .lane_ce   (gt_ce[3]),
+    .lane_addr (gt_addr[3]),
+    .reg_ce    (gain_ce[3]),
+    .reg_we    (gain_we[3]),
+    .reg_addr  (gain_addr[3]),
+    .reg_wdata (gain_wdata[3]),
+    .rdata     (gt_rdata[3])
   );
 
   sram_mon u_mon3 (
-    .clk   (lane_clk[3]),
-    .rst_n (lane_rst_n[3]),
-    .ce    (monitor_ce[3]),
-    .we    (monitor_we[3]),
-    .addr  (monitor_addr[3]),
-    .wdata (monitor_wdata[3]),
-    .rdata (monitor_rdata[3])
+    .clk           (lane_clk[3]),
+    .rst_n         (lane_rst_n[3]),
+    .capture_vld   (mon_vld[3]),
+    .capture_ready (capture_ready[3]),
+    .capture_addr  (capture_addr[3]),
+    .capture_data  (mon_data[3]),
+    .reg_ce        (monitor_ce[3]),
+    .reg_we        (monitor_we[3]),
+    .reg_addr      (monitor_addr[3]),
+    .reg_wdata     (monitor_wdata[3]),
+    .rdata         (monitor_rdata[3])
   );
 
   // ====================================================================

@@ -22,24 +22,24 @@ module lane_bridge (
   input  logic        cfg_ack,
   input  logic [31:0] cfg_rdata,
 
-  // Partition gain read and monitor word
+  // Partition gain read and monitor word valid
   input  logic        gt_ce,
-  input  logic [6:0]  gt_addr,
   input  logic        mon_vld,
-  input  logic [63:0] mon_data,
 
-  // Gain SRAM
+  // Gain SRAM, register port side
   output logic        gain_ce,
   output logic        gain_we,
   output logic [6:0]  gain_addr,
   output logic [63:0] gain_wdata,
   input  logic [63:0] gain_rdata,
 
-  // Monitor SRAM
+  // Monitor SRAM, register port and capture sides
   output logic        monitor_ce,
   output logic        monitor_we,
   output logic [7:0]  monitor_addr,
   output logic [63:0] monitor_wdata,
+  output logic        capture_ready,
+  output logic [7:0]  capture_addr,
   input  logic [63:0] monitor_rdata
 );
 
@@ -266,7 +266,7 @@ module lane_bridge (
 
   assign ctrl_write = (state == DECODE) && is_top && acc_we && (acc_addr[6:0] == 7'h00);
   assign arm_rise   = ctrl_write && acc_wdata[0] && !arm;
-  assign capture    = mon_vld && arm && (wrap || !full);
+  assign capture    = mon_vld && capture_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,19 +294,23 @@ module lane_bridge (
   end
 
   // ====================================================================
-  // SRAM arbitration
+  // SRAM requests
   // ====================================================================
 
-  // Gain SRAM, partition read first
-  assign gain_ce    = gt_ce || gain_grant;
-  assign gain_we    = gain_grant && acc_we;
-  assign gain_addr  = gt_ce ? gt_addr : acc_addr[7:1];
+  // Register port side only. The partition's gain read and monitor word
+  // enter the SRAM wrappers directly, which register both sides on the
+  // falling edge and give the partition priority after the registers.
+  assign gain_ce    = (state == SRAM) && !is_monitor;
+  assign gain_we    = gain_ce && acc_we;
+  assign gain_addr  = acc_addr[7:1];
   assign gain_wdata = {acc_wdata, write_hold};
 
-  // Monitor SRAM, capture write first
-  assign monitor_ce    = capture || monitor_grant;
-  assign monitor_we    = capture || (monitor_grant && acc_we);
-  assign monitor_addr  = capture ? entry : acc_addr[8:1];
-  assign monitor_wdata = capture ? mon_data : {acc_wdata, write_hold};
+  assign monitor_ce    = (state == SRAM) && is_monitor;
+  assign monitor_we    = monitor_ce && acc_we;
+  assign monitor_addr  = acc_addr[8:1];
+  assign monitor_wdata = {acc_wdata, write_hold};
+
+  assign capture_ready = arm && (wrap || !full);
+  assign capture_addr  = entry;
 
 endmodule
