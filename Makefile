@@ -96,13 +96,40 @@ check-early-cdr_quad: build/cdr_quad/1_synth.v
 # flow side by side.
 ci:
 	$(MAKE) -k -j 3 --output-sync=target check-bench-cdr_lane check-bench-cdr_quad \
-	  check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad
+	  check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad \
+	  scan-shift-bad reset-x-bad sta-checks-bad
 
 clean:
 	rm -rf build/cdr_lane build/cdr_quad build/signoff_ci $(STAMPS)
 
 # ======================================================================
-# Physical stages
+# Physical stages and own checks
 # ======================================================================
 
 -include flow/pnr.mk
+-include flow/netsim.mk
+-include flow/sta.mk
+
+# ======================================================================
+# Sign-off of both levels
+# ======================================================================
+
+# Every level is built from its netlist to GDS, the partition first, and
+# judged whole by the sign-off command, then by the own checks, in this
+# order. A level that fails sign-off does not stop the other checks.
+.PHONY: signoff signoff-cdr_lane signoff-cdr_quad own-checks
+
+signoff-cdr_lane: build/cdr_lane/6_final.gds build/cdr_lane/6_final.odb build/cdr_lane/1_synth.v
+	signoff run signoff/cdr_lane.toml -j $(THREADS) --out build/signoff/cdr_lane
+
+signoff-cdr_quad: build/cdr_quad/6_final.gds build/cdr_quad/6_final.odb build/cdr_quad/1_synth.v views
+	signoff run signoff/cdr_quad.toml -j $(THREADS) --out build/signoff/cdr_quad
+
+# What the sign-off command does not measure: scan shift through every
+# chain, the four-state reset simulation, flat timing, insertion and skew,
+# hold-buffer classes, SLVT share, and utilization, channels and chains.
+own-checks:
+	$(MAKE) -k scan-shift reset-x sta-checks
+
+signoff:
+	$(MAKE) -k signoff-cdr_lane signoff-cdr_quad own-checks

@@ -41,8 +41,16 @@ if {$sdc_mode ne "func"} {
 # scan_clk, and test_mode switches all of them together, so no register
 # sees a functional clock and sclk at once.
 if {$sdc_mode eq "flow"} {
-  set_clock_groups -logically_exclusive \
+  set_clock_groups -name scan_mux -logically_exclusive \
     -group {lclk0 lclk1 lclk2 lclk3 fclk rclk} -group {sclk}
+}
+
+# The lane clocks and fclk come from separate sources and no functional
+# path joins them. Only scan hops through lockup latches run between
+# them, and those are timed on sclk in shift.
+if {$sdc_mode ne "shift"} {
+  set_clock_groups -name separate_sources -asynchronous \
+    -group {lclk0} -group {lclk1} -group {lclk2} -group {lclk3} -group {fclk}
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -1,91 +1,182 @@
 # ----------------------------------------------------------------------
-# pnr.mk                  floorplan, placement and lane abstract
+# pnr.mk                  physical stages of both levels
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place abstract check-floorplan check-floorplan-bad check-sdc-bad
-.PHONY: cts route
+.PHONY: floorplan place cts route final gds views abstract bumps FORCE
+.PHONY: check-floorplan check-floorplan-bad check-sdc-bad
 
 PNR_DIR     := flow/pnr
-PNR_SHARED  := $(filter-out $(PNR_DIR)/cdr_% $(PNR_DIR)/abstract_%,$(sort $(wildcard $(PNR_DIR)/*.tcl)))
-CORNERS     := SS TT FF
 
-# Scripts of one level: the shared stages and its own settings. A change
-# to the top's scripts never rebuilds the partition.
-level_scripts = $(PNR_SHARED) $(sort $(wildcard $(PNR_DIR)/$(1).*.tcl))
+# Every stage runs on the same number of threads, whatever THREADS the
+# caller gives, so that a stage repeats exactly.
+FLOW_THREADS := 8
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+CORNERS     := SS TT FF
 
 LANE_VIEWS  := build/cdr_lane/views
 LANE_LEF    := $(LANE_VIEWS)/cdr_lane.lef
 LANE_LIBS   := $(foreach corner,$(CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).lib)
 
+# ======================================================================
+# Content stamps of the stages
+# ======================================================================
+
+# A stage depends on the stamp of its inputs: the previous checkpoint,
+# the scripts it sources and the SDC. The stamp is checked on every run
+# and rewritten only when that content changes, so a stage is redone on a
+# change of content, never of date alone.
+define stage_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@$$(call stamp_script,$(1),$(2),$(3))
+endef
+
+FORCE:
+
+pnr = $(addprefix $(PNR_DIR)/,$(1))
+COMMON = $(call pnr,platform.tcl checks.tcl rc.tcl $(1).settings.tcl) constraints/$(1).sdc
+LEVEL_VIEWS = $(if $(filter cdr_quad,$(1)),$(LANE_LEF) $(LANE_LIBS))
+
+stage_inputs.floorplan = build/$(1)/1_synth.v $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,floorplan.tcl netlist_query.tcl scan_swap.tcl $(1).outline.tcl $(1).pins.tcl $(1).grid.tcl)
+stage_inputs.place = build/$(1)/2_floorplan.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,place.tcl netlist_query.tcl place_reports.tcl scan_procs.tcl \
+    $(if $(filter cdr_quad,$(1)),cdr_quad.scan.tcl,scan_stitch.tcl)) \
+    $(if $(filter cdr_quad,$(1)),build/cdr_lane/reports/scan_chains.rpt)
+stage_inputs.cts   = build/$(1)/3_place.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,cts.tcl level_views.tcl stage_reports.tcl $(1).clock.tcl)
+stage_inputs.hold  = build/$(1)/4_cts.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,hold.tcl level_views.tcl stage_reports.tcl)
+stage_inputs.route = build/$(1)/4_hold.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,route.tcl level_views.tcl stage_reports.tcl)
+stage_inputs.eco   = build/$(1)/5_route.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl)
+stage_inputs.final = build/$(1)/5_eco.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,final.tcl level_views.tcl stage_reports.tcl)
+
+STAGES := floorplan place cts hold route eco final
+$(foreach level,cdr_lane cdr_quad,$(foreach stage,$(STAGES),\
+  $(eval $(call stage_stamp,$(level).$(stage),$(call stage_inputs.$(stage),$(level)),$(FLOW_THREADS)))))
+
 # Every stage runs in its own OpenROAD session, with run time and peak
-# memory kept beside its log.
+# memory kept beside its log. $(3) is the session's corner, $(4) more
+# environment.
 define run_stage
 mkdir -p build/$(1)/logs build/$(1)/reports
 DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=build/$(1)/1_synth.v SDC=constraints/$(1).sdc \
-THREADS=$(THREADS) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_VIEWS)/cdr_lane_SS.lib QT_QPA_PLATFORM=offscreen \
+THREADS=$(FLOW_THREADS) CORNER=$(3) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_VIEWS)/cdr_lane_SS.lib \
+QT_QPA_PLATFORM=offscreen $(4) \
   /usr/bin/time -v -o build/$(1)/logs/$(2).time \
-  openroad -no_init -no_splash -exit $(PNR_DIR)/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+  openroad -no_init -no_splash -exit $(PNR_DIR)/$(firstword $(subst _, ,$(2))).tcl > build/$(1)/logs/$(2).log 2>&1 \
   || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
 grep -E 'Elapsed|Maximum resident' build/$(1)/logs/$(2).time
 endef
 
 # ======================================================================
-# Lane partition
+# Stages of one level
 # ======================================================================
 
-build/cdr_lane/2_floorplan.odb: build/cdr_lane/1_synth.v \
-    $(call stamp,cdr_lane.floorplan,$(call level_scripts,cdr_lane) constraints/cdr_lane.sdc,)
-	$(call run_stage,cdr_lane,floorplan)
+define level_rules
+build/$(1)/2_floorplan.odb: $(STAMPS)/$(1).floorplan
+	$$(call run_stage,$(1),floorplan,SS)
 
-build/cdr_lane/3_place.odb: build/cdr_lane/2_floorplan.odb \
-    $(call stamp,cdr_lane.place,$(call level_scripts,cdr_lane) constraints/cdr_lane.sdc,)
-	$(call run_stage,cdr_lane,place)
-	cat build/cdr_lane/reports/place_summary.rpt
+build/$(1)/3_place.odb: $(STAMPS)/$(1).place
+	$$(call run_stage,$(1),place,SS)
+	cat build/$(1)/reports/place_summary.rpt
 
-build/cdr_lane/4_cts.odb: build/cdr_lane/3_place.odb \
-    $(call stamp,cdr_lane.cts,$(call level_scripts,cdr_lane) constraints/cdr_lane.sdc,)
-	$(call run_stage,cdr_lane,cts)
-	cat build/cdr_lane/reports/cts_summary.rpt
+build/$(1)/4_cts.odb: $(STAMPS)/$(1).cts
+	$$(call run_stage,$(1),cts,SS)
+	cat build/$(1)/reports/cts_summary.rpt
 
-build/cdr_lane/5_route.odb: build/cdr_lane/4_cts.odb \
-    $(call stamp,cdr_lane.route,$(call level_scripts,cdr_lane) constraints/cdr_lane.sdc,)
-	$(call run_stage,cdr_lane,route)
-	cat build/cdr_lane/reports/route_summary.rpt
+# Hold is repaired one corner a session, FF first.
+build/$(1)/4_hold.odb: $(STAMPS)/$(1).hold
+	$$(call run_stage,$(1),hold_FF,FF,INPUT_DB=build/$(1)/4_cts.odb OUTPUT_DB=build/$(1)/4_hold_FF.odb)
+	$$(call run_stage,$(1),hold_SS,SS,INPUT_DB=build/$(1)/4_hold_FF.odb OUTPUT_DB=$$@)
+	cat build/$(1)/reports/hold_summary_SS.rpt
+
+build/$(1)/5_route.odb: $(STAMPS)/$(1).route
+	$$(call run_stage,$(1),route,SS)
+	cat build/$(1)/reports/route_summary.rpt
+
+# The ECO repairs hold on extracted parasitics, one corner a session.
+build/$(1)/5_eco.odb: $(STAMPS)/$(1).eco
+	$$(call run_stage,$(1),extract_route,SS,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef)
+	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef OUTPUT_DB=build/$(1)/5_eco_FF.odb)
+	$$(call run_stage,$(1),extract_eco,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef)
+	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=$$@)
+	cat build/$(1)/reports/eco_before_FF.rpt build/$(1)/reports/eco_before_SS.rpt
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v: $(STAMPS)/$(1).final
+	$$(call run_stage,$(1),final,SS)
+	cat build/$(1)/reports/final_summary_SS.rpt
+
+# Cells and macros are read where they lie. The layer tech's LEF paths
+# count from the DEF's folder.
+build/$(1)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(if $(filter cdr_quad,$(1)),$(LANE_LEF)) \
+	  --reference-dir build/$(1)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(if $(filter cdr_quad,$(1)),build/cdr_lane/6_final.gds)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	  -rd in_files="$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(if $(filter cdr_quad,$(1)),build/cdr_lane/6_final.gds)" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -rd allow_empty='fakeram.*' -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/gds.log; exit 1; }
+	! grep -E 'ERROR|\[ERROR' build/$(1)/logs/gds.log
+endef
+
+$(eval $(call level_rules,cdr_lane))
+$(eval $(call level_rules,cdr_quad))
+
+# ======================================================================
+# Hand-off views of the partition
+# ======================================================================
 
 # The timing views are written from the flow SDC without its driving
-# cells, one corner a session.
+# cells, one corner a session, from the final layout and its parasitics.
 build/cdr_lane/abstract.sdc: constraints/cdr_lane.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LANE_LEF): build/cdr_lane/3_place.odb
+$(LANE_LEF): build/cdr_lane/6_final.odb $(PNR_DIR)/abstract_lef.tcl
 	mkdir -p $(LANE_VIEWS)
-	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(THREADS) VIEWS_DIR=$(LANE_VIEWS) \
+	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(FLOW_THREADS) VIEWS_DIR=$(LANE_VIEWS) \
 	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lef.tcl > build/cdr_lane/logs/abstract_lef.log 2>&1
 
-$(LANE_VIEWS)/cdr_lane_%.lib: build/cdr_lane/3_place.odb build/cdr_lane/abstract.sdc
+$(LANE_VIEWS)/cdr_lane_%.lib: build/cdr_lane/6_final.odb build/cdr_lane/abstract.sdc $(PNR_DIR)/abstract_lib.tcl
 	mkdir -p $(LANE_VIEWS)
-	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(THREADS) CORNER=$* SDC=build/cdr_lane/abstract.sdc VIEWS_DIR=$(LANE_VIEWS) \
-	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lib.tcl > build/cdr_lane/logs/abstract_$*.log 2>&1
+	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(FLOW_THREADS) CORNER=$* SDC=build/cdr_lane/abstract.sdc VIEWS_DIR=$(LANE_VIEWS) \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lib.tcl > build/cdr_lane/logs/abstract_$*.log 2>&1 \
+	  || { tail -n 30 build/cdr_lane/logs/abstract_$*.log; exit 1; }
 
-abstract: $(LANE_LEF) $(LANE_LIBS)
+# Netlist, parasitics and mode constraints go with the views, for flat
+# timing at the top.
+LANE_HANDOFF := $(LANE_VIEWS)/cdr_lane.v $(foreach corner,$(CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).spef) \
+                $(LANE_VIEWS)/cdr_lane.sdc $(LANE_VIEWS)/cdr_lane.func.sdc $(LANE_VIEWS)/cdr_lane.shift.sdc
 
-# ======================================================================
-# Top
-# ======================================================================
+$(LANE_VIEWS)/cdr_lane.v: build/cdr_lane/6_final.v
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
 
-build/cdr_quad/2_floorplan.odb: build/cdr_quad/1_synth.v $(LANE_LEF) $(LANE_LIBS) \
-    $(call stamp,cdr_quad.floorplan,$(call level_scripts,cdr_quad) constraints/cdr_quad.sdc,)
-	$(call run_stage,cdr_quad,floorplan)
+$(LANE_VIEWS)/cdr_lane_%.spef: build/cdr_lane/6_final.odb
+	mkdir -p $(LANE_VIEWS)
+	cp build/cdr_lane/6_final_$*.spef $@
 
-build/cdr_quad/3_place.odb: build/cdr_quad/2_floorplan.odb \
-    $(call stamp,cdr_quad.place,$(call level_scripts,cdr_quad) constraints/cdr_quad.sdc,)
-	$(call run_stage,cdr_quad,place)
-	cat build/cdr_quad/reports/place_summary.rpt
+$(LANE_VIEWS)/cdr_lane%sdc: constraints/cdr_lane%sdc
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+views abstract: $(LANE_LEF) $(LANE_LIBS) $(LANE_HANDOFF)
+
+build/cdr_lane/reports/scan_chains.rpt: build/cdr_lane/3_place.odb
+	test -f $@
 
 floorplan: build/$(DESIGN)/2_floorplan.odb
 place: build/$(DESIGN)/3_place.odb
 cts: build/$(DESIGN)/4_cts.odb
 route: build/$(DESIGN)/5_route.odb
+final: build/$(DESIGN)/6_final.odb
+gds: build/$(DESIGN)/6_final.gds
 
 # ======================================================================
 # Floorplan check of CI
@@ -112,3 +203,12 @@ check-sdc-bad: build/cdr_lane/1_synth.v
 	  openroad -no_init -no_splash -exit $(SDC_CHECK) > build/cdr_lane/logs/check_sdc_bad.log 2>&1 || status=$$?; \
 	  grep -A3 'FLOW ERROR' build/cdr_lane/logs/check_sdc_bad.log; \
 	  test $$status -ne 0 && grep -q 'SDC warnings' build/cdr_lane/logs/check_sdc_bad.log
+
+# ======================================================================
+# Supply bumps of the top
+# ======================================================================
+
+# The bump feed points for the IR check follow the top's M9 straps, and
+# are committed in signoff/cdr_quad.bumps.toml.
+bumps: build/cdr_quad/6_final.def
+	python3 scripts/bumps.py $< --output signoff/cdr_quad.bumps.toml

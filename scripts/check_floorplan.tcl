@@ -192,9 +192,13 @@ if {$design eq "cdr_quad"} {
 if {$design eq "cdr_lane"} {
     verdict utilization_setting [expr {$target_utilization == $utilization_target && $growth_allowance == $growth_target}] \
         "flow $target_utilization / $growth_allowance"
+    # Fill and decap, placed after routing, are not logic.
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            continue
+        }
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
@@ -209,7 +213,7 @@ if {$design eq "cdr_lane"} {
 # ======================================================================
 
 # Chains are traced through the netlist from scan_in to scan_out, through
-# lockup latches and buffers. At the top a chain passes through a
+# lockup latches, buffers and hold buffers. At the top a chain passes through a
 # partition from its scan_in[j] to its scan_out[j], and the partition's
 # own chain length is taken from its scan report. At the partition each
 # chain leaves room for the top's flops on the same top chain.
@@ -260,7 +264,7 @@ proc next_scan_element {net port_name} {
                 return [list latch $inst]
             } elseif {$cell eq "cdr_lane" && [string match scan_in* $pin]} {
                 return [list partition $iterm]
-            } elseif {[string match BUFx* $cell] && $pin eq "A"} {
+            } elseif {([string match BUFx* $cell] || [string match HB* $cell]) && $pin eq "A"} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # cdr_quad.toml           quad top sign-off configuration
 # ----------------------------------------------------------------------
-include = "signoff/cdr_quad.limits.toml"
+include = ["signoff/cdr_quad.limits.toml", "signoff/cdr_quad.bumps.toml"]
 design  = "design.json"
 
 [files]

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
-# abstract_lef.tcl        lane LEF from the placed partition
+# abstract_lef.tcl        lane LEF from the final layout
 # ----------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
 source [file dirname [file normalize [info script]]]/platform.tcl
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cdr_lane.lef

@@ -9,11 +9,12 @@ set_thread_count $::env(THREADS)
 source $script_dir/platform.tcl
 source $script_dir/checks.tcl
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 source $script_dir/rc.tcl
 
 # The SDC has no set_driving_cell. A driving cell on the clock port would
 # be counted into every arc and make hold at the top look better than it is.
+set ::clock_tree_built 1
 read_checked_sdc $::env(SDC)
-estimate_parasitics -placement
+read_spef $build_dir/6_final_$corner.spef
 write_timing_model -library_name cdr_lane_$corner -cell_name cdr_lane $::env(VIEWS_DIR)/cdr_lane_$corner.lib

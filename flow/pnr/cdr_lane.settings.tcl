@@ -22,3 +22,7 @@ set top_flops_per_chain 40
 
 # Placement
 set place_density       0.60
+
+# Hold
+set hold_margin_ps      20
+set eco_hold_margin_ps  10

@@ -3,11 +3,9 @@
 # ----------------------------------------------------------------------
 
 # The RTL wires top scan_in[16 * i + j] straight to partition i's
-# scan_in[j], so every top chain starts inside a partition and the top's
-# falling-edge flops cannot lead it. They lead the top's part instead,
-# right after the lockup latch at the partition's scan_out[j]. That latch
-# opens on the same falling edge at which the first flop captures, so the
-# hop is a zero-cycle hold path that the flow must keep repaired.
+# scan_in[j]. Stitching moves the partition input behind the top's
+# falling-edge flops of that lane, so they head the chain, and hangs the
+# top's rising-edge flops after the partition's scan_out[j].
 
 source $script_dir/scan_procs.tcl
 
@@ -143,8 +141,30 @@ for {set c 0} {$c < $scan_chains} {incr c} {
         incr last -1
     }
 
-    # Partition tail
+    # Falling-edge flops ahead of the partition
     set partition [$block findInst u_lane$lane]
+    set head {}
+    set rest {}
+    foreach inst $chain {
+        if {[string match SDFL* [[$inst getMaster] getName]]} {
+            lappend head $inst
+        } else {
+            lappend rest $inst
+        }
+    }
+    set head_pin [$partition findITerm "scan_in\[$j\]"]
+    set source_net [$head_pin getNet]
+    if {$source_net eq "NULL"} {
+        stop_flow "u_lane$lane/scan_in\[$j\] is not connected"
+    }
+    $head_pin disconnect
+    foreach inst $head {
+        [$inst findITerm SI] connect $source_net
+        set source_net [[$inst findITerm QN] getNet]
+    }
+    $head_pin connect $source_net
+
+    # Partition tail
     set tail_pin [$partition findITerm "scan_out\[$j\]"]
     set source_net [$tail_pin getNet]
     if {$source_net eq "NULL"} {
@@ -155,7 +175,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     set previous_clock [[$partition findITerm lclk] getNet]
     set lockups 0
 
-    foreach inst $chain {
+    foreach inst $rest {
         set domain [flop_domain $inst]
         if {$domain ne $previous_domain} {
             lassign [$inst getLocation] x y

@@ -21,3 +21,7 @@ set chain_limit         400
 
 # Placement
 set place_density       0.60
+
+# Hold
+set hold_margin_ps      20
+set eco_hold_margin_ps  10

@@ -12,30 +12,12 @@ source $script_dir/checks.tcl
 source $script_dir/$design.settings.tcl
 
 # ======================================================================
-# Database and both corners
+# Database at SS
 # ======================================================================
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
-
-define_corners SS FF
-
-proc read_corner_liberty {corner} {
-    global lib_dir
-    foreach vt {RVT LVT SLVT} {
-        foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $corner].lib.gz
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
-    foreach sram {fakeram_256x64 fakeram7_128x64} {
-        read_liberty -corner $corner $lib_dir/$sram.lib
-    }
-}
-
-read_corner_liberty SS
-read_corner_liberty FF
-read_db $build_dir/4_cts.odb
+source $script_dir/platform.tcl
+source $script_dir/level_views.tcl
+read_db $build_dir/4_hold.odb
 source $script_dir/rc.tcl
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
@@ -67,43 +49,14 @@ if {$overflow eq ""} {
 set summary [open $build_dir/reports/route_summary.rpt w]
 puts $summary [format "%-28s %8.2f" route_usage_pct $usage]
 puts $summary [format "%-28s %8d" route_overflow $overflow]
-
-proc report_slack {summary stage} {
-    foreach corner {SS FF} {
-        foreach {check delay} {setup max hold min} {
-            foreach clock [all_clocks] {
-                set name  [get_name $clock]
-                set worst [find_timing_paths -path_delay $delay -scenes $corner -path_group $name -group_path_count 1]
-                if {[llength $worst] > 0} {
-                    puts $summary [format "%-28s %8.1f" ${stage}_${check}_${name}_${corner}_ps [get_property [lindex $worst 0] slack]]
-                }
-            }
-        }
-    }
+close $summary
+if {$overflow > 0} {
+    stop_flow "global route overflow $overflow, see $build_dir/reports/route_congestion.rpt"
 }
 
-# ======================================================================
-# Hold repair on routed estimates
-# ======================================================================
-
-# Clock latency shifts by tens of picoseconds from the placement estimate
-# to the routed tree, which opens hold misses at both corners. Hold is
-# repaired again here on global-route parasitics, ahead of detailed route.
 estimate_parasitics -global_routing
-report_slack $summary grt
-
-set before_hold [llength [$block getInsts]]
-global_route -start_incremental
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-detailed_placement
-global_connect
-global_route -end_incremental
-check_placement -verbose
-
-estimate_parasitics -global_routing
-puts $summary [format "%-28s %8d" grt_hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]]
-report_slack $summary repaired
-close $summary
+source $script_dir/stage_reports.tcl
+write_stage_summary $build_dir/reports/route_global_summary.rpt $corner
 write_db $build_dir/5_route_global.odb
 
 # ======================================================================
