@@ -36,22 +36,19 @@ source $script_dir/stage_reports.tcl
 write_stage_summary $build_dir/reports/eco_before_$corner.rpt $corner
 
 # ======================================================================
-# Setup and hold repair
+# Hold repair
 # ======================================================================
 
-# Setup is repaired at SS only, before hold. Only new and resized cells
+# Hold is repaired at this session's corner. Only new and resized cells
 # may move: every other placed cell is locked around the legalisation.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup is repaired by sizing alone: new buffers would need the global
-# routes, which a routed database no longer has (RSZ-0074).
-if {$corner eq "SS"} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 \
-        -skip_buffering -skip_gate_cloning -skip_buffer_removal
-}
+# Setup is repaired at global route (route.tcl). Here, on a routed
+# database, buffering stops at the missing global routes (RSZ-0074) and
+# sizing crashes in the router's callback.
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
 

@@ -54,9 +54,26 @@ if {$overflow > 0} {
     stop_flow "global route overflow $overflow, see $build_dir/reports/route_congestion.rpt"
 }
 
+# ======================================================================
+# Setup repair on global routes
+# ======================================================================
+
+# Hold buffers added after the tree lengthen some lclk to hclk paths, so
+# setup is repaired again here, ahead of detailed route. No buffer is
+# removed, to keep hold.
 estimate_parasitics -global_routing
 source $script_dir/stage_reports.tcl
 write_stage_summary $build_dir/reports/route_global_summary.rpt $corner
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_connect
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_stage_summary $build_dir/reports/route_repaired_summary.rpt $corner
 write_db $build_dir/5_route_global.odb
 
 # ======================================================================
