@@ -32,6 +32,7 @@ module cdr_quad_tb;
   localparam int  T_MAX    = 5;
   localparam int  T_MAXB   = 6;
   localparam int  T_VECTOR = 7;
+  localparam int  T_SWEEP  = 8;
 
   // Partition register addresses
   localparam logic [9:0] A_CTRL     = 10'h000;
@@ -266,6 +267,11 @@ module cdr_quad_tb;
   int          vld_percent  [LANES];
   int          bias_period  [LANES];
   int          bias_level   [LANES];
+  int          sweep_mode   [LANES];
+  int          sweep_level  [LANES];
+  int          sweep_sign   [LANES];
+  int          sweep_count  [LANES];
+  bit          quiet        [LANES];
   logic [95:0] next_dec     [LANES];
   logic [287:0] next_err    [LANES];
   logic        next_vld     [LANES];
@@ -382,6 +388,8 @@ module cdr_quad_tb;
     int level;
     int pattern;
     int e;
+    int mode;
+    int amplitude;
 
     for (int b = 0; b < 3; b++)
       next_dec[l][32*b +: 32] = $urandom;
@@ -406,13 +414,41 @@ module cdr_quad_tb;
       next_err[l] = '0;
       return;
     end
+    if (quiet[l]) begin
+      next_err[l] = '0;
+      return;
+    end
 
-    case (traffic_mode[l])
+    // Sweep: two windows without errors, then one of large and
+    // alternating error, so the variance at that window is zero and the
+    // reciprocal input is the floor.
+    mode      = traffic_mode[l];
+    amplitude = 31;
+    if (mode == T_SWEEP) begin
+      if (target_edge < k0[l] + 8 || (target_edge - k0[l] - 8) % 8 == 0) begin
+        sweep_count[l]++;
+        sweep_mode[l] = T_ZERO;
+        if (sweep_count[l] % 3 == 0) begin
+          sweep_sign[l]  = sweep_sign[l] > 0 ? -1 : 1;
+          sweep_mode[l]  = urand(0, 9) < 5 ? T_MAX : urand(0, 3) > 0 ? T_STRONG : T_RANDOM;
+          sweep_level[l] = urand(0, 3) > 0 ? 31 : (1 << urand(0, 4)) + urand(0, 1);
+        end
+      end
+      mode      = sweep_mode[l];
+      level     = sweep_level[l];
+      amplitude = level;
+      sign      = sweep_sign[l];
+      if (mode == T_RANDOM)
+        for (int k = 0; k < 48; k++)
+          next_err[l][6*k +: 6] = 6'(urand(-level, level < 31 ? level : 31));
+    end
+
+    case (mode)
       T_IDLE: next_vld[l] = 1'b0;
-      T_RANDOM: next_vld[l] = urand(0, 99) < vld_percent[l];
+      T_RANDOM: next_vld[l] = next_vld[l] && urand(0, 99) < vld_percent[l];
       T_STRONG: begin
         for (int k = 0; k < 48; k++) begin
-          e = sign * level + urand(-8, 7);
+          e = sign * level + (traffic_mode[l] == T_SWEEP ? urand(-level / 4, level / 4) : urand(-8, 7));
           if (e > 31) e = 31;
           if (e < -32) e = -32;
           next_err[l][6*k +: 6] = 6'(e);
@@ -429,8 +465,8 @@ module cdr_quad_tb;
       T_MAX, T_MAXB: begin
         for (int k = 0; k < 48; k++) begin
           pattern = ((k / 2) % 2 == 0) ? 1 : -1;
-          if (traffic_mode[l] == T_MAX) begin
-            set_symbol(l, k, 0, sign * pattern * 31);
+          if (mode == T_MAX) begin
+            set_symbol(l, k, 0, sign * pattern * amplitude);
             if ((((k + 3) / 2) % 2 == 0) == (sign > 0))
               next_dec[l][2*k +: 2] = 2'd3;
             else
@@ -442,7 +478,7 @@ module cdr_quad_tb;
       end
       default: ;
     endcase
-    next_vld[l] = next_vld[l] && (vld_percent[l] > 0 || traffic_mode[l] != T_RANDOM);
+    next_vld[l] = next_vld[l] && (vld_percent[l] > 0 || mode != T_RANDOM);
 
     // Words before window 0 carry a neutral last symbol, so the previous
     // symbol of window 0 is the same whether or not the partition keeps it.
@@ -1808,7 +1844,95 @@ module cdr_quad_tb;
       set_traffic(l, T_BIAS, 13, 5);
     wait_all_windows(14);
     drain(6);
+    sweep_reciprocal();
   endtask
+
+  // Reciprocal over its input range. Small c0 and c2 at its largest make
+  // a change of one in y or in tsq move the steps. The floors of channel
+  // p walk the values of t next to a step of the quadratic term, the
+  // others take every magnitude.
+  task automatic sweep_reciprocal();
+    int          start;
+    int          boundary[$];
+    int          index;
+    int          msb;
+
+    // t = 8m within half a step of tsq from a step of the quadratic term
+    for (int m = 0; m < 512; m++) begin
+      int tsq;
+      int rest;
+      tsq  = (64 * m * m) >> 12;
+      rest = (64 * m * m) & 4095;
+      if ((rest >= 2048 && ((255 * (tsq + 1)) >> 12) > ((255 * tsq) >> 12)) ||
+          (rest < 2048 && tsq > 0 && ((255 * (tsq - 1)) >> 12) < ((255 * tsq) >> 12)))
+        boundary.push_back(m);
+    end
+
+    for (int l = 0; l < LANES; l++)
+      prepare_lane(l, 0, 60000, 65535);
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < 16; s++) begin
+        reg_write(l, A_COEF0 | 10'(s), 32'(urand(2600, 4500)));
+        reg_write(l, A_COEF2 | 10'(s), 32'd255);
+      end
+      reg_write(l, A_CTRL, (reg_copy[l][A_CTRL] & ~32'h7F71) | 32'h4);
+    end
+    wait_all_windows(3);
+    for (int l = 0; l < LANES; l++) begin
+      sweep_sign[l]  = 1;
+      sweep_count[l] = 0;
+      vld_percent[l] = 100;
+      set_traffic(l, T_SWEEP, 0, 1);
+    end
+
+    // The windows in which a floor write may apply carry no errors, so
+    // the model keeps one state whichever window takes the new floor.
+    for (int round = 0; round < boundary.size(); round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        quiet[l] = 1'b1;
+        start = current_window(l);
+        while (current_window(l) < start + 2)
+          @(negedge lclk[l]);
+        // Leading one at bit 13, so t = 8 X[8:0]
+        index = (round * 7 + l * 5) % boundary.size();
+        reg_write(l, A_VFLOOR, 32'h2000 | 32'(urand(0, 15) << 9) | 32'(boundary[index]));
+        msb = round % 2 == 0 ? urand(9, 15) : urand(0, 22);
+        reg_write(l, A_VFLOOR + 10'd1, log_uniform(msb, round % 4 != 1));
+        reg_write(l, A_VFLOOR + 10'd2, urand(0, 12) == 0 ? 32'd0 : log_uniform(urand(0, 22), urand(0, 1)));
+        start = current_window(l);
+        while (current_window(l) < start + 2)
+          @(negedge lclk[l]);
+        quiet[l] = 1'b0;
+      end
+    end
+
+    // Variance of channel b above 2^16 and decaying slowly, against a
+    // floor just below 2^16
+    for (int l = 0; l < LANES; l++) begin
+      quiet[l] = 1'b1;
+      start = current_window(l);
+      while (current_window(l) < start + 2)
+        @(negedge lclk[l]);
+      reg_write(l, A_VFLOOR + 10'd1, 32'h0_F000 | 32'(urand(0, 32'hFFF)));
+      reg_write(l, A_VINIT + 10'd1, 32'h1_C000 | 32'(urand(0, 32'h3FFF)));
+      reg_write(l, A_CTRL, (reg_copy[l][A_CTRL] & ~32'h7F71) | 32'h72);
+      start = current_window(l);
+      while (current_window(l) < start + 2)
+        @(negedge lclk[l]);
+      quiet[l] = 1'b0;
+    end
+    wait_all_windows(30);
+    for (int l = 0; l < LANES; l++)
+      read_model_registers(l);
+    drain(6);
+  endtask
+
+  // A value with its leading one at bit msb, and random bits or none below
+  function automatic logic [31:0] log_uniform(int msb, bit fill);
+    if (!fill)
+      return 32'd1 << msb;
+    return (32'd1 << msb) | ($urandom & ((32'd1 << msb) - 1));
+  endfunction
 
   task automatic test_saturate();
     logic [31:0] value;
@@ -2167,6 +2291,7 @@ module cdr_quad_tb;
       rst_hold[l]     = 6 + l;
       epoch[l]        = 0;
       traffic_mode[l] = T_IDLE;
+      quiet[l]        = 1'b0;
       live_windows[l] = -1;
       vld_percent[l]  = 100;
       bias_period[l]  = 1;
