@@ -114,8 +114,10 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}$lane -max 650  $monitor
 }
 
-# Scan ports in functional mode, 40% of the lane clock period
-if {$sdc_mode eq "func"} {
+# Scan ports in functional mode, 40% of the lane clock period. The flow
+# times them on lclk as well as on sclk, so that hold is repaired against
+# both.
+if {$sdc_mode ne "shift"} {
   set_input_delay  {*}$lane -min 0    $scan_data
   set_input_delay  {*}$lane -max 362  $scan_data
   set_output_delay {*}$lane -min 0    $scan_chain
@@ -130,10 +132,12 @@ set scan_enable [get_ports scan_en]
 
 if {$sdc_mode eq "flow"} {
   set scan [at_mean_arrival sclk]
-  set_input_delay  {*}$scan -min 0    [concat $scan_data $scan_enable]
-  set_input_delay  {*}$scan -max 4000 [concat $scan_data $scan_enable]
-  set_output_delay {*}$scan -min 0    $scan_chain
-  set_output_delay {*}$scan -max 4000 $scan_chain
+  set_input_delay  {*}$scan -min 0    -add_delay $scan_data
+  set_input_delay  {*}$scan -max 4000 -add_delay $scan_data
+  set_input_delay  {*}$scan -min 0    $scan_enable
+  set_input_delay  {*}$scan -max 4000 $scan_enable
+  set_output_delay {*}$scan -min 0    -add_delay $scan_chain
+  set_output_delay {*}$scan -max 4000 -add_delay $scan_chain
 }
 
 # Every port but the clock and the reset is timed on sclk in shift.

@@ -49,7 +49,7 @@ stage_inputs.hold  = build/$(1)/4_cts.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
 stage_inputs.route = build/$(1)/4_hold.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,route.tcl level_views.tcl stage_reports.tcl)
 stage_inputs.eco   = build/$(1)/5_route.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
-    $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl)
+    $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl) constraints/$(1).func.sdc
 stage_inputs.final = build/$(1)/5_eco.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,final.tcl level_views.tcl stage_reports.tcl)
 
@@ -97,10 +97,12 @@ build/$(1)/5_route.odb: $(STAMPS)/$(1).route
 	$$(call run_stage,$(1),route,SS)
 	cat build/$(1)/reports/route_summary.rpt
 
-# The ECO repairs hold on extracted parasitics, one corner a session.
+# The ECO repairs hold on extracted parasitics, one corner a session: at
+# FF against the sign-off func SDC, where ports are timed on their own
+# clock, and at SS against the flow SDC.
 build/$(1)/5_eco.odb: $(STAMPS)/$(1).eco
 	$$(call run_stage,$(1),extract_route,SS,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef)
-	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef OUTPUT_DB=build/$(1)/5_eco_FF.odb)
+	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef OUTPUT_DB=build/$(1)/5_eco_FF.odb SDC=constraints/$(1).func.sdc)
 	$$(call run_stage,$(1),extract_eco,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef)
 	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=$$@)
 	cat build/$(1)/reports/eco_before_FF.rpt build/$(1)/reports/eco_before_SS.rpt

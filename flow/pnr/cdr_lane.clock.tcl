@@ -18,8 +18,9 @@ proc before_tree {block} {
     $select_inv swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
 }
 
-# The divider flop is clocked straight from the lclk port, ahead of the
-# root buffer, so hclk starts as early as possible.
+# The divider flop is clocked from the lclk port through a buffer of its
+# own, ahead of the root buffer, so hclk starts as early as possible. On
+# the port net itself its clock pin saw 74 ps of slew at TT.
 proc after_tree {block} {
     set mux_select [$block findITerm u_hclk_div/u_clk_mux/B1]
     set select_inv [[[$mux_select getNet] getFirstOutput] getInst]
@@ -37,8 +38,16 @@ proc after_tree {block} {
         stop_flow "no root buffer found on lclk"
     }
     set root_net [[$root_buffer findITerm Y] getNet]
-    puts "divider [$divider getName] moved from [[$divider_clock getNet] getName] to lclk"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clkbuf_divider]
+    lassign [$divider getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set divider_net [odb::dbNet_create $block clknet_divider]
+    $divider_net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $divider_net
+    puts "divider [$divider getName] moved from [[$divider_clock getNet] getName] to lclk through [$buffer getName]"
     $divider_clock disconnect
-    $divider_clock connect $port_net
+    $divider_clock connect $divider_net
     [$block findITerm u_hclk_div/u_clk_mux/A1] connect $root_net
 }

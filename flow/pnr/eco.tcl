@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 # database, buffering stops at the missing global routes (RSZ-0074) and
 # sizing crashes in the router's callback.
 global_route -start_incremental
+
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
 
 set changed {}

@@ -47,6 +47,9 @@ if {$design eq "cdr_quad"} {
 # Electrical repair and legal placement
 # ======================================================================
 
+# Every input that switches meets a buffer, scan inputs included, so the
+# ports are buffered after stitching.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 global_connect

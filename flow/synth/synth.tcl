@@ -78,7 +78,13 @@ flatten
 # Generic synthesis
 # ======================================================================
 
+# Equal registers are kept apart, so that every register of the RTL has
+# its own flop in the netlist and the equivalence check can pair them.
+# Left free, synth merged the sign-extension bits of the register read
+# data and renamed the adder trees' valid pipes.
+setattr -set keep 1 t:\$*dff*
 synth -top $design -noabc
+setattr -unset keep t:\$_*DFF*
 chformal -remove
 delete t:\$print
 
