@@ -147,11 +147,10 @@ module cdr_quad_tb;
 
   string   test_name;
   int      seed;
-  real     lclk_ns;
+  real     lclk_ns = 0.903;
   int      fail_count;
   int      print_count;
   int      print_limit = MAX_PRINTS;
-  bit      finishing;
 
   function automatic void fail(string message);
     fail_count++;
@@ -256,7 +255,7 @@ module cdr_quad_tb;
   int          rst_hold     [LANES];
   int          epoch        [LANES];
 
-  bit          started;
+  bit          started = 1'b0;
 
   // Traffic
   int          traffic_mode [LANES];
@@ -870,9 +869,7 @@ module cdr_quad_tb;
   endfunction
 
   // One process serves the four lanes, so the tick code is built once
-  logic [LANES-1:0] lclk_last;
-
-  initial lclk_last = '0;
+  logic [LANES-1:0] lclk_last = '0;
 
   always @(lclk) begin
     for (int l = 0; l < LANES; l++)
@@ -1293,9 +1290,12 @@ module cdr_quad_tb;
   endtask
 
   // Protocol of the register port
-  logic rp_ack_last;
-  logic rp_req_last;
-  int   reg_reset_edges;
+  logic rp_ack_last     = 1'b0;
+  logic rp_req_last     = 1'b0;
+
+  // At power-on reg_rst_n may have no falling edge, so the synchronizer
+  // clears only at the first rclk edge and the count starts one edge late.
+  int   reg_reset_edges = -1;
 
   always @(posedge rclk) begin
     if (started) begin
@@ -2243,7 +2243,6 @@ module cdr_quad_tb;
   // ====================================================================
 
   initial begin
-    lclk_ns = 0.903;
     if ($value$plusargs("period_ns=%f", lclk_ns))
       ;
     if (!$value$plusargs("test=%s", test_name))
@@ -2262,6 +2261,23 @@ module cdr_quad_tb;
     interval_min = 1000;
     nb_edges     = 0;
     nb_checked   = 0;
+
+    // Latency figures
+    latency_windows = 0;
+    measure_latency = 1'b0;
+
+    // Host state
+    host_busy            = 1'b0;
+    host_lane            = -1;
+    host_event           = -1;
+    host_event_epoch     = -1;
+    host_we              = 1'b0;
+    host_addr            = '0;
+    host_wdata           = '0;
+    host_aborted         = 1'b0;
+    host_acked           = 1'b0;
+    host_reset_seen      = 1'b0;
+    clock_follows_access = 1'b0;
 
     // Quiet inputs
     scan_clk  = 1'b0;
@@ -2298,6 +2314,27 @@ module cdr_quad_tb;
       bias_level[l]   = 0;
       last_afe[l]     = '0;
       change_count[l] = 0;
+
+      // Lane state read before its first write
+      last_window[l]   = -1;
+      measured_edge[l] = 0;
+      sweep_mode[l]    = T_IDLE;
+      sweep_level[l]   = 0;
+      sweep_sign[l]    = 1;
+      sweep_count[l]   = 0;
+      port_dec[l]      = '0;
+      port_err[l]      = '0;
+      for (int n = 0; n < OBS_RING; n++) begin
+        obs[l][n]       = '0;
+        obs_valid[l][n] = 1'b0;
+      end
+      for (int w = 0; w < RING; w++) begin
+        zlog_p[l][w]     = 0;
+        zlog_b[l][w]     = 0;
+        zlog_t[l][w]     = 0;
+        sample_log[l][w] = '0;
+      end
+
       sat_seen[l]     = '0;
       commit_time[l]  = -1.0e9;
       mcap_copy[l]    = '0;
