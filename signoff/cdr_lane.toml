@@ -107,6 +107,14 @@ scheme = "reset"
 from   = ["rst_n"]
 reason = "lane reset port, asynchronous to lclk, enters reset_sync"
 
+# No register field is wider than 23 bits (Ports, Registers and Access,
+# section 4.1), so bits 31:23 of a register write are ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane register field is wider than 23 bits, so write bits 31:23 are ignored"
+
 # Positions 24 to 46 of the slicer port are not used with 24 detector
 # positions; position 47 still gives the previous symbol.
 [[allow]]

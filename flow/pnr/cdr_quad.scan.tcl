@@ -229,3 +229,31 @@ puts "Scan chains: $scan_chains, longest $longest flops across levels, $lockup_c
 if {$longest > $chain_limit} {
     stop_flow "chain of $longest flops across levels exceeds $chain_limit"
 }
+
+# ======================================================================
+# Partition inputs
+# ======================================================================
+
+# A slicer input of the top runs straight from its port to the partition
+# pin just north of it, where the partition buffers it. A second buffer
+# at the top finds no row between the two and was legalized above the
+# partitions, so every slicer bit crossed a partition twice and global
+# routing did not converge. These nets are kept as they are.
+set kept_nets 0
+foreach bterm [$block getBTerms] {
+    if {![string match l?_slc_* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set partition_only 1
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "cdr_lane"} {
+            set partition_only 0
+        }
+    }
+    if {$partition_only} {
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+}
+puts "Slicer inputs kept unbuffered: $kept_nets"
