@@ -180,6 +180,20 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -max 4000 [all_outputs]
 }
 
+# The partitions' scan inputs reach only the scan inputs of their chains'
+# first flops, which scan_en holds deselected outside shift. The
+# partition's equivalence check proves it: with scan_en at 0 its final
+# netlist equals the RTL, where scan_in drives nothing. The lane clock
+# paths into them from the top's falling-edge chain heads are half-cycle
+# paths with no functional data, so they are not timed on the lane clocks.
+# Shift mode times them on sclk.
+if {$sdc_mode ne "shift"} {
+  foreach lane $lanes {
+    set_false_path -from [get_clocks lclk$lane] -through [get_pins u_lane$lane/scan_in[*]] \
+      -to [get_clocks lclk$lane]
+  }
+}
+
 # ======================================================================
 # Register port handshake, rclk and lclk0 to lclk3
 # ======================================================================

@@ -2,7 +2,7 @@
 # pnr.mk                  physical stages of both levels
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place cts route final gds views abstract bumps FORCE
+.PHONY: floorplan place cts route final gds views abstract bumps pictures FORCE
 .PHONY: check-floorplan check-floorplan-bad check-sdc-bad
 
 PNR_DIR     := flow/pnr
@@ -214,3 +214,15 @@ check-sdc-bad: build/cdr_lane/1_synth.v
 # are committed in signoff/cdr_quad.bumps.toml.
 bumps: build/cdr_quad/6_final.def
 	python3 scripts/bumps.py $< --output signoff/cdr_quad.bumps.toml
+
+# ======================================================================
+# Layout pictures
+# ======================================================================
+
+# Committed under doc/images from the final databases.
+doc/images/%_final.png: build/%/6_final.odb $(PNR_DIR)/picture.tcl
+	DESIGN=$* BUILD_DIR=build/$* CORNER=SS LANE_VIEWS=$(LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  IMAGE=$@ openroad -no_init -no_splash -exit $(PNR_DIR)/picture.tcl > build/$*/logs/picture.log 2>&1 \
+	  || { tail -n 20 build/$*/logs/picture.log; exit 1; }
+
+pictures: doc/images/cdr_lane_final.png doc/images/cdr_quad_final.png

@@ -22,4 +22,7 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 04    cdr_lane   24        placement   +81.1 ps     +259.8 ps    0 ps         --    0         --    5,663        04_detector_positions.rst
 05    cdr_quad   24        placement   -83.5 ps     --           -29,990 ps   --    0         --    2,167        05_top_placement_24.rst
 06    cdr_lane   24        route       +3.4 ps      +37.8 ps     0 ps         -36   0         0     --           06_lane_route.rst
+07    cdr_lane   24        route, ECO  +50.1 ps     +30.0 ps     0 ps         -23   0         0     --           07_lane_trees.rst
+08    cdr_lane   24        sign-off    --           --           --           -30   0         0     --           08_lane_signoff_first.rst
+09    cdr_lane   24        sign-off    +23.5 ps     --           0 ps         +11   0         0     6,276        09_lane_signoff.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================

@@ -41,7 +41,14 @@ proc before_tree {block} {
     }
 }
 
+# The partition's registers sit 238 ps (SS) behind its lclk pin, by its
+# insertion script. The top's registers of that lane are delayed by a
+# chain of buffers after the root until their mean arrival meets them, so
+# that port budgets count from the same mean at both levels.
+set partition_insertion_ps 238.0
+
 proc after_tree {block} {
+    set lane 0
     foreach {clock_pin mux_net} $::lane_clock_pins {
         set root_net $mux_net
         foreach iterm [$mux_net getITerms] {
@@ -51,6 +58,8 @@ proc after_tree {block} {
         }
         $clock_pin connect $root_net
         puts "[[$clock_pin getInst] getName] clocked from [$root_net getName]"
+        delay_register_tree $block $clock_pin $root_net lclk$lane
+        incr lane
     }
 
     foreach clock_pin $::sram_clock_pins {
@@ -75,4 +84,41 @@ proc after_tree {block} {
         $clock_pin connect $feed_net
         puts "[$sram getName] clocked from [$feed_net getName]"
     }
+}
+
+proc delay_register_tree {block clock_pin root_net clock} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set partition [[$clock_pin getInst] getName]
+    tee -quiet -variable latency_report [list report_clock_latency -clock [get_clocks $clock] -digits 1]
+    if {![regexp "(\[0-9.\]+)\\s+network latency $partition/lclk" $latency_report -> pin_arrival]} {
+        stop_flow "no latency of $partition/lclk in the clock latency report of $clock"
+    }
+    set target [expr {$pin_arrival + $::partition_insertion_ps}]
+    set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set net $root_net
+    for {set stage 0} {$stage < 30} {incr stage} {
+        set mean [mean_clock_arrival $clock]
+        if {$mean >= $target - 10.0} {
+            break
+        }
+        set loads {}
+        set probe ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne [$clock_pin getInst]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set probe $iterm
+            }
+        }
+        if {$probe eq ""} {
+            stop_flow "no register tree load on [$net getName]"
+        }
+        set name clkdelay_${clock}_$stage
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
+            -buffer_name $name -net_name ${name}_net
+        set net [$probe getNet]
+        estimate_parasitics -placement
+    }
+    puts [format "%s: partition pin %.1f ps, top registers %.1f ps after %d delay buffers, target %.1f ps" \
+        $clock $pin_arrival [mean_clock_arrival $clock] $stage $target]
 }
