@@ -187,10 +187,16 @@ if {$sdc_mode eq "shift"} {
 # paths into them from the top's falling-edge chain heads are half-cycle
 # paths with no functional data, so they are not timed on the lane clocks.
 # Shift mode times them on sclk.
+# With the partitions as timing views their scan_in pins end the paths.
+# Read flat, the paths pass them.
 if {$sdc_mode ne "shift"} {
   foreach lane $lanes {
-    set_false_path -from [get_clocks lclk$lane] -through [get_pins u_lane$lane/scan_in[*]] \
-      -to [get_clocks lclk$lane]
+    if {[llength [get_cells -quiet u_lane$lane/*]] > 0} {
+      set_false_path -from [get_clocks lclk$lane] -through [get_pins u_lane$lane/scan_in[*]] \
+        -to [get_clocks lclk$lane]
+    } else {
+      set_false_path -from [get_clocks lclk$lane] -to [get_pins u_lane$lane/scan_in[*]]
+    }
   }
 }
 

@@ -13,9 +13,9 @@ The plan was reviewed before design work against the requirements alone.
 Each review worked concrete cases through the plan and reported only faults
 that it could show with a failing case. The findings and their fixes are
 listed in the following table. Severity is S (serious) or M (minor). The last
-column names the test or run that covers the finding and its state at
-commit c20d593, where every bench run named passes and the floorplan check
-holds the placed partition at 47.5% utilization before the tree.
+column names the test or run that covers the finding and its state after
+runs 09 and 10 (``runs/``), where every bench run named passes, on the RTL
+and on the partition's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,9 @@ holds the placed partition at 47.5% utilization before the tree.
        the window counter is released from it. Clock-gate enables forced on
        in reset (specification 3.3).
      - Bench run ``test=resets`` (every lane reset in mid-traffic, at the
-       minimum length, from a random start); four-state reset simulation
-       (open until it runs on the netlist).
+       minimum length, from a random start); four-state reset simulation of
+       both final netlists (run 10: no control output unknown, with the
+       power-on order of specification 3.1).
    * - 2
      - Insertion delay not split between levels: a partition built to
        350 ps behind the top's clock mux lands at 410 to 470 ps flat.
@@ -45,8 +46,10 @@ holds the placed partition at 47.5% utilization before the tree.
      - 100 ps from the top port to the partition pin, 250 ps (``lclk``) and
        320 ps (``hclk``) in the partition. The top's lane registers are built
        to the partition's flat mean.
-     - Insertion and skew script, flat, after each clock-tree build (open:
-       no clock tree yet).
+     - Insertion and skew script. Open: the partition keeps its lclk
+       share (238.0 ps mean) but not hclk's (367.8 ps, run 09), and at the
+       top the partition pins arrive 170 to 260 ps after the port, against
+       100 ps (run 10).
    * - 3
      - The partition outline sized at synthesis routes at 63 to 72%
        utilization.
@@ -60,14 +63,20 @@ holds the placed partition at 47.5% utilization before the tree.
      - Bumps at most 40 um apart for each rail, given as pad footprints on
        the M9 straps; M5 straps over the SRAM pins; 0.6% in the partition
        and 2.4% in the top.
-     - Sign-off ``ir`` at both levels (open: no routed design yet).
+     - Sign-off ``ir``: the partition passes 0.6% (run 09); the top, fed
+       at its bumps given as pad footprints (``signoff/cdr_quad.bumps.toml``),
+       drops 38.7% (VDD) at ``u_gain1/u_ram``, whose supply reaches it through
+       too little metal (run 10, open).
    * - 5
      - The flow repairs against one SDC, so with ``scan_en`` held no shift
        path gets hold repair.
      - S
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, with each
        functional clock and ``sclk`` exclusive behind their clock mux.
-     - Flow SDC from the first run; sign-off hold in ``shift`` at FF (open).
+     - Flow SDC from the first run; sign-off hold in ``shift`` at FF passes
+       in the partition (run 09); at the top it misses, -233 ps at SS
+       on the slicer inputs at the partition pins and -262 ps at FF in flat
+       timing (run 10, open).
    * - 6
      - The innovation variance has no floor, so after reset or idle windows
        the normalized gain overflows and the first window wraps ``afe_pi``.
@@ -79,14 +88,16 @@ holds the placed partition at 47.5% utilization before the tree.
      - The ``fclk`` tree adds 373 to 416 ps at SS against 350 ps.
      - M
      - Low-Vt ``BUFx12f`` on M6 and M7 with clock wire RC of those layers.
-     - Insertion script after the top's first clock tree (open).
+     - fclk 182.3 ps mean at SS by the flow's final stage summary, under
+       350 ps (run 10); the flat insertion script is still to report it.
    * - 8
      - Over the SRAMs only M6 is free, and the bus and register wires fill
        71% of its tracks.
      - M
      - Band raised to about 56 um with an M4 corridor of about 14 um above
        the monitor SRAMs, and no M6 straps where the bus runs.
-     - Top global-route overflow and congestion map (open).
+     - Top global route: 0 overflow, 19.2% of resources used, and no
+       congested tile, so no congestion map is written (run 10).
    * - 9
      - A reacquire late in a window misses the read already issued, so the
        next update runs on a tracking gain.
@@ -123,7 +134,8 @@ following table. Nothing was run for them before the fixes were made.
      - The sign-off ``shift`` SDC holds only ``test_mode`` by case analysis
        and leaves ``scan_en`` free.
      - ``constraints/*.shift.sdc``; the flat timing script fails if a scan
-       flop has no ``sclk`` (open until the script runs).
+       flop has no ``sclk``, and each of the 17,897 scan flops had it
+       (run 10).
    * - 12
      - An asynchronous reset assertion reaches the SRAM address and enable
        flops at different times around a clock edge and writes a stray

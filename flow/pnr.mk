@@ -120,10 +120,10 @@ build/$(1)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
 	  --reference-dir build/$(1)
 
 build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(if $(filter cdr_quad,$(1)),build/cdr_lane/6_final.gds)
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
 	  -rd in_files="$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) $(if $(filter cdr_quad,$(1)),build/cdr_lane/6_final.gds)" \
 	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
-	  -rd allow_empty='fakeram.*' -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/gds.log; exit 1; }
 	! grep -E 'ERROR|\[ERROR' build/$(1)/logs/gds.log
 endef

@@ -8,7 +8,8 @@ Runs
 
 Every run of the flow that decided something is listed in the following
 table. Slack figures are setup at the SS corner with the flow SDC, ideal
-clocks and estimated parasitics, unless the stage says otherwise. For the
+clocks and estimated parasitics, unless the stage says otherwise. Sign-off
+rows give the sign-off run's worst slack over its modes and corners. For the
 top, WNS lclk is the worst lane clock and TNS is that of fclk, its worst
 clock. Hold is the worst hold slack in ps over the corners. A dash means
 that the stage did not produce the figure.
@@ -25,4 +26,5 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 07    cdr_lane   24        route, ECO  +50.1 ps     +30.0 ps     0 ps         -23   0         0     --           07_lane_trees.rst
 08    cdr_lane   24        sign-off    --           --           --           -30   0         0     --           08_lane_signoff_first.rst
 09    cdr_lane   24        sign-off    +23.5 ps     --           0 ps         +11   0         0     6,276        09_lane_signoff.rst
+10    cdr_quad   24        sign-off    -269 ps      --           --           -164  0         0     2,531        10_top_first_pass.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================

@@ -49,6 +49,11 @@ what   = "unread_input"
 names  = ["fab_rst_n"]
 reason = "the neighbor's bus has no reset, and the port is kept for the chip's reset plan"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain changes clock tree or level"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

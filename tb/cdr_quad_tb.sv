@@ -2304,7 +2304,9 @@ module cdr_quad_tb;
       k0[l]           = 1 << 30;
       in_reset[l]     = 1'b0;
       rst_request[l]  = 0;
-      rst_hold[l]     = 6 + l;
+      // Power-on order of the specification: the lanes stay in reset until
+      // reg_rst_n has been asserted for 4 rclk cycles (about 44 lclk edges).
+      rst_hold[l]     = 48 + l;
       epoch[l]        = 0;
       traffic_mode[l] = T_IDLE;
       quiet[l]        = 1'b0;

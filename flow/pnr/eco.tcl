@@ -76,7 +76,9 @@ foreach inst $locked {
 global_connect
 check_placement -verbose
 
-# Nets on the changed cells lose their wires and are routed again.
+# Nets on the changed cells lose their wires and are routed again. At the
+# top the incremental global route reports congestion over the partitions
+# (GRT-0116) that detailed routing clears, so it is allowed here.
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -89,7 +91,7 @@ foreach inst $changed {
         }
     }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/reports/eco_drc_$corner.rpt -verbose 1
 
 check_supply_pins $block

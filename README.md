@@ -10,66 +10,105 @@ built in ASAP7 as a lane partition `cdr_lane`, hardened once and placed four
 times, under a top `cdr_quad` with eight SRAMs, a register port and a
 544-bit neighbor's bus.
 
-![Placed cdr_lane](doc/images/cdr_lane_placed.png)
+![Routed cdr_lane](doc/images/cdr_lane_final.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and flow
-run at full size through global placement of both levels, and the
-partition has a first clock tree and a clean route that still misses hold.
-GDS and the sign-off run are still to come.
+![Routed cdr_quad](doc/images/cdr_quad_final.png)
+
+The design is **not signed off**. Both levels are built from RTL to GDS by
+`make` and judged whole by the `signoff` command. The partition `cdr_lane`
+stands at SIGNOFF OPEN with one pending row, and the top `cdr_quad` at
+SIGNOFF FAIL after its first pass, with every miss listed in
+`signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-The figures below come from commit c20d593 (bench, runs 04 and 05) and
-commit 16dc923 (run 06), and name the run that gave each. Runs are
-described in `runs/`.
+The figures come from the runs named in the last column, described in
+`runs/`: run 09 built the partition on commit 078d434 and signed it off on
+95a4bf6; run 10 built the top on the scripts of commit b981f4d (SDC of 95a4bf6)
+and signed it off on b981f4d. Bench figures come from the sign-off runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Loop latency | at most 20 lclk cycles | 12 on every window | bench, `test=workload` |
-| Update interval | one update per 8 lclk cycles | 8 | bench, `test=workload` |
-| Setup at placement, cdr_lane (SS) | within 5% of each period | lclk +81.1 ps, hclk +259.8 ps | run 04 |
-| Setup at placement, cdr_quad (SS) | within 5% of each period | lclk0..3 -83.5, -52.2, -69.2, -51.9 ps; fclk -505.1 ps; sclk -1,482 ps | run 05 (missed) |
-| Setup and hold, both modes, SS and FF | no negative slack at sign-off | partition after route, extracted: setup +3.4 ps (lclk), hold -36.2 ps (SS, sclk) and -24.0 ps (FF, lclk); sign-off not run | run 06 |
-| Insertion delay and skew | partition 250 ps lclk, 320 ps hclk; 80 ps within a level | partition at SS: lclk 390.5 ps mean, 65 ps spread; hclk 337.6 ps, 74 ps | run 06 (missed) |
-| Hold-buffer area | under 8% of cell area per level | partition 4.3% after the tree (2,585 buffers), not yet by class | run 06 |
-| SLVT share | at most 35% of instances | 0% at synthesis, both levels | run 04 |
-| Partition utilization | 54% | 47.5% at placement (sized for 54% after tree and repair) | run 04 |
-| Channels between partitions | at most 12 um | 10 um | run 05 |
-| Routing layers | M2-M6 partition, M2-M7 top | partition routed on M2-M6 with 0 violations; top not routed | run 06 |
-| Static IR drop | 3% (0.6% partition, 2.4% top) | not run | -- |
-| Scan chains | at most 400 flops, across levels | partition 237, top 276 with 128 lockup latches | run 04, run 05 |
-| Coverage | 90% of lines and branches | quad 99.7% lines, 99.7% branches; lane 100%, 100% | signoff coverage, commit f4ba1a7 |
-| Partition size (estimate) | about 27,000 instances | 45,201 placed, 44,173 synthesized, at 24 detector positions | run 04 |
-| Top own logic (estimate) | about 14,000 instances | 8,858 synthesized cells | run 05 |
+| Loop latency | at most 20 lclk cycles | 12 on every window | bench, run 09 |
+| Update interval | one update per 8 lclk cycles | 8 | bench, run 09 |
+| Sign-off, cdr_lane | SIGNOFF PASS | OPEN: 26 checks pass, rtl open (2 of 3,868 registers) | run 09 |
+| Sign-off, cdr_quad | SIGNOFF PASS | FAIL: structure, electrical, slack, crossings, equiv, rtl, clocks, constrained, exceptions, ir, gatesim (see `signoff/pending`); bench, coverage, design, placement, grid, routing, LVS trace, macros, SDC, power pass | run 10 |
+| Setup and hold, both modes, SS TT FF | no negative slack | partition +23.5 ps setup, +11.0 ps hold; top -269 ps setup, -164 ps hold at SS (missed) | runs 09, 10 |
+| Flat timing (own script, both netlists) | no negative slack | SS func setup -414 ps, hold -25 ps; SS shift hold -279 ps; FF func setup -353 ps, hold -42 ps; FF shift hold -262 ps (missed) | run 10 |
+| Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk mean 238.0, latest 252.7 ps (missed); hclk mean 367.8, latest 387.6 ps (missed) | run 09 |
+| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs | top lane registers 398 to 648 ps mean, partition pins 170 to 260 ps after the port; fclk 182 ps (stage summary, SS; the flat script run is listed below) | run 10 |
+| Skew | 80 ps within a level, 100 ps across | partition lclk 37.3, hclk 33.8 ps; top port registers up to 159.5 ps from the mean (sign-off clocks check) | runs 09, 10 |
+| Hold-buffer area | under 8% of cell area per level | partition 7.01% (crossing 2.37, scan 4.14, port 0.47, other 0.03); top 12.03% (scan 8.79, macro pin 1.37, crossing 0.83, port 0.65; missed) | runs 09, 10 |
+| SLVT share | at most 35% of instances | partition 1.86%, top with partitions 2.42% | run 10 |
+| Partition utilization | 54% | 52.97% final (fill left out) | run 09 |
+| Channels between partitions | at most 12 um | 10 um | run 10 |
+| Routing layers | M2-M6 partition, M2-M7 top | partition M2-M6, 0 router violations; top M2-M7, 0 overflow, 0 router violations | runs 09, 10 |
+| Static IR drop | 0.6% partition, 2.4% top | partition passes 0.6%; top 38.7% VDD, 40.5% VSS at u_gain1/u_ram (missed) | runs 09, 10 |
+| Scan chains | at most 400 flops across levels; every chain shifts | partition 16 chains of 228 to 240, all shift; top 64 chains of 271 to 284 across levels, 1 or 2 lockups each, all shift | runs 09, 10 |
+| Four-state reset simulation | no control output unknown after reset | partition none; top none, with the power-on order of the specification | runs 09, 10 |
+| Coverage | 90% of lines and branches | quad 99.7% lines, 99.65% branches; lane 100%, 100% | bench of commit 2e71b66 |
+| Mutants | 85% of all, 70% of control | quad 28 of 30, 18 of 20; lane 27 of 30, 17 of 20 | bench of commit 2e71b66, run 09 |
+| Partition size (estimate) | about 27,000 instances | 44,049 synthesized cells, 49,328 final standard cells, at 24 detector positions | run 09 |
+| Top own logic (estimate) | about 14,000 instances | 9,604 synthesized cells | run 10 |
 
 ## Status
 
-Closed: the specification, interface and review record; the bit-accurate
-reference model and error budget; the RTL of both levels at full size; the
-self-checking testbench (nine runs, all passing, mutants over the bar at
-both levels); the constraints of both modes at both levels; the flow
-through global placement of both levels on designed floorplans; CI.
+Closed: the specification, interface and review record; the reference
+model and error budget; the RTL of both levels at full size; the
+self-checking testbench (nine runs, passing on the RTL and, at sign-off, on
+the synthesized and final netlists of the partition from random starts);
+the constraints of both modes at both levels; the flow of both levels to
+GDS with hand-off views of the partition (LEF, Liberty per corner in a
+session of its own, netlist, SPEF, mode SDCs); the project's own checks;
+CI.
+
+**RTL freeze** is declared at commit 0814ab3. Every RTL change from there
+on needs a reason from a report, a review or a failing test, named in its
+commit. None has been made since.
 
 Open, with the reason:
 
-- The partition is 1.67 times its instance estimate. The hclk update
-  path, the reciprocal and the lane registers alone hold about 38,500
-  cells, so 24 detector positions, the nearest accepted figure, still
-  leaves it over (run 04). The shared reciprocal of the plan could not be
-  scheduled within the window under the present reacquire rule.
-- Top setup at placement misses by up to 9% on the lane clocks and far on
-  fclk and sclk (run 05): partition outputs through `lane_bridge` into the
-  half-cycle SRAM registers, scan hops from lockup latches into the bus
-  pipeline that the flow SDC times as functional crossings, and the
-  `scan_en` fan-out into the falling-edge SRAM registers.
-- The partition's first route (run 06) misses hold at both corners and
-  its tree is over the insertion budget. The top has no tree or route.
-- GDS, hand-off views, the sign-off run at both
-  levels and the project's own scripts for flat timing, insertion and
-  skew, hold-buffer classes and the four-state reset simulation are not
-  built yet. RTL freeze is not declared; coverage already runs in CI.
+- The partition is 1.63 times its instance estimate (44,049 synthesized
+  cells at 24 detector positions). The hclk update path, the reciprocal and
+  the lane registers alone hold about 38,500 cells (run 04). The plan's
+  shared reciprocal could not be scheduled within a window under the
+  present reacquire rule.
+- Partition `rtl` check: two registers, the adder trees' first valid stage
+  in `ted_mm` and `corr_baseline`, which equal `prod_vld` and its
+  counterpart. The check's own RTL synthesis merges them, the flow keeps
+  them apart, and the pairing fails (run 09). Not resolved.
+- hclk insertion misses its 320 ps share in the partition after three
+  builds (runs 06, 07, 09; best 367.8 ps mean): the divider flop, its
+  select inverter and the AO22 take about 125 ps before the hclk tree
+  starts. An ICG-based divider would need an RTL change and a review. The
+  lclk tree's latest register is 2.7 ps over its 250 ps share.
+- The top's first pass (run 10) fails sign-off. Its clock ports sit far
+  from their muxes and each partition pin hangs on a long wire from its
+  root buffer, so the partition pins arrive 170 to 260 ps after the port;
+  the bus flops are not held to their edge columns; the slicer inputs,
+  kept unbuffered at the top, cannot take hold buffers; the SRAMs' supply
+  drops 39%; hold buffers take 12% of the top's area, most on scan hops;
+  and the gate-level runs of the top show lane 2's AFE outputs changing
+  out of turn, which is not explained. Each miss stands in
+  `signoff/pending` with its figure, and run 10 names the next fixes.
+- The top was not rebuilt by make after its last SDC change: its ECO,
+  final and GDS stages ran the committed scripts by hand (run 10), and a
+  clean `make signoff` rebuilds it on the newer SDC. The partition's last
+  ECO script change (`-allow_congestion` on the incremental global route)
+  came after run 09 and was not rerun at the partition.
+- The flat insertion script has not run on the final netlists (its first
+  run stopped on an SDC warning that the rewritten scan-input exception
+  removes).
 - The testbench drives test_mode at 0 only, so the divider's test-mode
-  path is not simulated (a surviving mutant shows it).
+  path is not simulated (lane survivor 18 shows it). Quad survivors 20 (the
+  gain SRAM's clock pin inverted), 26 (`stage_vld` reset bit) and control
+  101 and 105 are candidate equivalents by reasoning, not proved.
+- The top's four-state reset simulation passes only with the power-on
+  order that the specification now requires (register port reset before
+  the lane resets are released); without it the lanes take an unknown
+  register request.
+- `tests/cases/sta_bad/lane_bad.v` was written once by a script that is not
+  kept; it stands as a hand-maintained bad case.
 
 ## Building
 
@@ -81,12 +120,23 @@ generators.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, the floorplan check, and the bad cases of every own check |
+| `make signoff` | both levels from their netlists to GDS (partition first, with its views), the sign-off command on each, then the own checks |
+| `make build/cdr_lane/6_final.gds views` | the partition to GDS and its hand-off views in `build/cdr_lane/views` |
+| `make build/cdr_quad/6_final.gds` | the top to GDS on the partition's views |
+| `make own-checks` | scan shift and four-state reset simulations, flat timing, insertion and skew, hold-buffer classes, SLVT share, and the floorplan check on the final databases |
+| `make pictures`, `make bumps` | layout pictures in `doc/images`, and the top's bump feed points in `signoff/cdr_quad.bumps.toml` |
 | `make synth DESIGN=cdr_lane` | synthesis of one level into `build/<level>/1_synth.v` |
-| `make build/cdr_lane/3_place.odb` | floorplan, scan and global placement of the partition |
-| `make build/cdr_quad/3_place.odb` | the same for the top, on the partition's abstract |
 | `python3 model/cdr_model.py --selftest` | self-test of the reference model |
 | `python3 model/budget.py` | the error budget of the word widths |
+
+Each physical stage runs in an OpenROAD session of its own on 8 threads,
+with one corner loaded: the clock tree and setup repair at SS, hold repair
+at FF and then SS, setup repair at global route, and a hold ECO on
+extracted parasitics at FF and SS. Where the `signoff` command does not
+measure, own scripts stand in (`scripts/netsim`, `scripts/sta`,
+`scripts/check_floorplan.tcl`), each with a bad case in CI that it must
+fail.
 
 `build/` holds every result and is never committed. Stages are rebuilt
 when the content of their inputs changes.
