@@ -47,9 +47,9 @@ and on the partition's netlists.
        320 ps (``hclk``) in the partition. The top's lane registers are built
        to the partition's flat mean.
      - Insertion and skew script. Open: the partition keeps its lclk
-       share (238.0 ps mean) but not hclk's (367.8 ps, run 09), and at the
-       top the partition pins arrive 170 to 260 ps after the port, against
-       100 ps (run 10).
+       share (238.0 ps mean) but not hclk's (367.8 ps, run 09), and flat
+       the partition pins arrive 285 to 474 ps after the top port against
+       100 ps, with 194 to 309 ps of skew across levels (run 10).
    * - 3
      - The partition outline sized at synthesis routes at 63 to 72%
        utilization.
@@ -88,8 +88,8 @@ and on the partition's netlists.
      - The ``fclk`` tree adds 373 to 416 ps at SS against 350 ps.
      - M
      - Low-Vt ``BUFx12f`` on M6 and M7 with clock wire RC of those layers.
-     - fclk 182.3 ps mean at SS by the flow's final stage summary, under
-       350 ps (run 10); the flat insertion script is still to report it.
+     - Insertion script, flat at SS: fclk 182.3 ps mean, 213.7 ps latest,
+       51.3 ps skew, within 350 ps and 80 ps (run 10, closed).
    * - 8
      - Over the SRAMs only M6 is free, and the bus and register wires fill
        71% of its tracks.

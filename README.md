@@ -36,8 +36,8 @@ and signed it off on b981f4d. Bench figures come from the sign-off runs.
 | Setup and hold, both modes, SS TT FF | no negative slack | partition +23.5 ps setup, +11.0 ps hold; top -269 ps setup, -164 ps hold at SS (missed) | runs 09, 10 |
 | Flat timing (own script, both netlists) | no negative slack | SS func setup -414 ps, hold -25 ps; SS shift hold -279 ps; FF func setup -353 ps, hold -42 ps; FF shift hold -262 ps (missed) | run 10 |
 | Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk mean 238.0, latest 252.7 ps (missed); hclk mean 367.8, latest 387.6 ps (missed) | run 09 |
-| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs | top lane registers 398 to 648 ps mean, partition pins 170 to 260 ps after the port; fclk 182 ps (stage summary, SS; the flat script run is listed below) | run 10 |
-| Skew | 80 ps within a level, 100 ps across | partition lclk 37.3, hclk 33.8 ps; top port registers up to 159.5 ps from the mean (sign-off clocks check) | runs 09, 10 |
+| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs | fclk 182.3 ps mean, 213.7 latest (met); lane clocks: top registers 398 to 648 ps mean, partition registers 523 to 712 ps mean, hclk 652 to 842 ps, SRAMs up to 682 ps (missed) | run 10 |
+| Skew | 80 ps within a level, 100 ps across | partition lclk 37.3, hclk 33.8 ps; flat: fclk 51.3 ps (met), top lane registers 98 to 259 ps within the level and 194 to 309 ps across levels (missed) | runs 09, 10 |
 | Hold-buffer area | under 8% of cell area per level | partition 7.01% (crossing 2.37, scan 4.14, port 0.47, other 0.03); top 12.03% (scan 8.79, macro pin 1.37, crossing 0.83, port 0.65; missed) | runs 09, 10 |
 | SLVT share | at most 35% of instances | partition 1.86%, top with partitions 2.42% | run 10 |
 | Partition utilization | 54% | 52.97% final (fill left out) | run 09 |
@@ -46,8 +46,8 @@ and signed it off on b981f4d. Bench figures come from the sign-off runs.
 | Static IR drop | 0.6% partition, 2.4% top | partition passes 0.6%; top 38.7% VDD, 40.5% VSS at u_gain1/u_ram (missed) | runs 09, 10 |
 | Scan chains | at most 400 flops across levels; every chain shifts | partition 16 chains of 228 to 240, all shift; top 64 chains of 271 to 284 across levels, 1 or 2 lockups each, all shift | runs 09, 10 |
 | Four-state reset simulation | no control output unknown after reset | partition none; top none, with the power-on order of the specification | runs 09, 10 |
-| Coverage | 90% of lines and branches | quad 99.7% lines, 99.65% branches; lane 100%, 100% | bench of commit 2e71b66 |
-| Mutants | 85% of all, 70% of control | quad 28 of 30, 18 of 20; lane 27 of 30, 17 of 20 | bench of commit 2e71b66, run 09 |
+| Coverage | 90% of lines and branches | quad 99.7% lines, 99.65% branches; lane 100%, 100% | bench of commit dad9de3 |
+| Mutants | 85% of all, 70% of control | quad 28 of 30, 18 of 20; lane 27 of 30, 17 of 20 | bench of commit dad9de3 |
 | Partition size (estimate) | about 27,000 instances | 44,049 synthesized cells, 49,328 final standard cells, at 24 detector positions | run 09 |
 | Top own logic (estimate) | about 14,000 instances | 9,604 synthesized cells | run 10 |
 
@@ -96,9 +96,11 @@ Open, with the reason:
   clean `make signoff` rebuilds it on the newer SDC. The partition's last
   ECO script change (`-allow_congestion` on the incremental global route)
   came after run 09 and was not rerun at the partition.
-- The flat insertion script has not run on the final netlists (its first
-  run stopped on an SDC warning that the rewritten scan-input exception
-  removes).
+- Flat insertion: the partition pins arrive 285 to 474 ps after the top
+  port once extracted, so the partitions' registers stand at 523 to 712 ps
+  against 350 ps, and the top's registers of a lane, delayed to the
+  partition's mean at the tree estimate, now stand 194 to 309 ps apart
+  from them (insertion-skew script on the final netlists and SPEF).
 - The testbench drives test_mode at 0 only, so the divider's test-mode
   path is not simulated (lane survivor 18 shows it). Quad survivors 20 (the
   gain SRAM's clock pin inverted), 26 (`stage_vld` reset bit) and control
