@@ -43,7 +43,14 @@ scan chains                           64 of 271 to 284 flops across levels,
                                       all shift the pattern
 four-state reset simulation           no control output unknown
 floorplan check (final)               channels 10.37 um, 64 chains, pass
-sign-off                              FAIL: 11 checks, each in signoff/pending
+sign-off, first run                   FAIL: 17 checks pass (DRC, LVS trace,
+                                      routing, grid, macros, bench, coverage,
+                                      mutants, power among them), 11 fail,
+                                      each then listed in signoff/pending
+sign-off, with the fixes              17 pass; FAIL only on the pending rows
+                                      of the latches and the exception, which
+                                      the fixes cleared; the rest open
+worst slack, sign-off                 setup -269 ps, hold -253 ps; 113.8 mW
 IR drop                               38.7% VDD, 40.5% VSS at u_gain1/u_ram
 ====================================  ==========================================
 
