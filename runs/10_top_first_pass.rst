@@ -47,9 +47,8 @@ sign-off, first run                   FAIL: 17 checks pass (DRC, LVS trace,
                                       routing, grid, macros, bench, coverage,
                                       mutants, power among them), 11 fail,
                                       each then listed in signoff/pending
-sign-off, with the fixes              17 pass; FAIL only on the pending rows
-                                      of the latches and the exception, which
-                                      the fixes cleared; the rest open
+sign-off, with the fixes              OPEN on dd811fc: 20 pass, 9 open with
+                                      their rows, levels open on the partition
 worst slack, sign-off                 setup -269 ps, hold -253 ps; 113.8 mW
 IR drop                               38.7% VDD, 40.5% VSS at u_gain1/u_ram
 ====================================  ==========================================

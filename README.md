@@ -16,25 +16,24 @@ times, under a top `cdr_quad` with eight SRAMs, a register port and a
 
 The design is **not signed off**. Both levels are built from RTL to GDS by
 `make` and judged whole by the `signoff` command. The partition `cdr_lane`
-stands at SIGNOFF OPEN with one pending row. The top `cdr_quad`, after its
-first pass, has every miss listed in `signoff/pending`; its last sign-off
-run read FAIL only on two pending rows that its own fixes had cleared and
-that are now removed. The RTL is frozen (see below).
+stands at SIGNOFF OPEN with one pending row, and the top `cdr_quad`, after
+its first pass, at SIGNOFF OPEN with every miss listed in
+`signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
 The figures come from the runs named in the last column, described in
 `runs/`: run 09 built the partition on commit 078d434 and signed it off on
 95a4bf6; run 10 built the top on the scripts of commit b981f4d (SDC of 95a4bf6)
-and signed it off on b981f4d and again, with the fixes listed in run 10,
-on 05b8323. Bench figures come from the sign-off runs.
+and signed it off on b981f4d and, with the fixes listed in run 10, on
+dd811fc. Bench figures come from the sign-off runs.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Loop latency | at most 20 lclk cycles | 12 on every window | bench, run 09 |
 | Update interval | one update per 8 lclk cycles | 8 | bench, run 09 |
 | Sign-off, cdr_lane | SIGNOFF PASS | OPEN: 26 checks pass, rtl open (2 of 3,868 registers) | run 09 |
-| Sign-off, cdr_quad | SIGNOFF PASS | 17 checks pass (DRC, LVS trace, routing, grid, macros, bench, coverage, mutants, power, SDC); open in `signoff/pending`: slack, electrical, clocks, crossings, constrained, equiv, rtl, ir, gatesim, levels; FAIL on two pending rows now removed | run 10 |
+| Sign-off, cdr_quad | SIGNOFF PASS | OPEN: 20 checks pass (DRC, LVS trace, routing, grid, macros, structure, exceptions, bench, coverage, mutants, power, SDC, record); open in `signoff/pending`: slack, electrical, clocks, crossings, constrained, equiv, rtl, ir, gatesim; levels open on the partition | run 10 |
 | Setup and hold, both modes, SS TT FF | no negative slack | partition +23.5 ps setup, +11.0 ps hold; top -269 ps setup, -253 ps hold (missed) | runs 09, 10 |
 | Flat timing (own script, both netlists) | no negative slack | SS func setup -414 ps, hold -25 ps; SS shift hold -279 ps; FF func setup -353 ps, hold -42 ps; FF shift hold -262 ps (missed) | run 10 |
 | Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk mean 238.0, latest 252.7 ps (missed); hclk mean 367.8, latest 387.6 ps (missed) | run 09 |
