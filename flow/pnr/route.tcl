@@ -65,7 +65,12 @@ estimate_parasitics -global_routing
 source $script_dir/stage_reports.tcl
 write_stage_summary $build_dir/reports/route_global_summary.rpt $corner
 
+# The placement's wire estimate takes the platform's mean layer RC, and a
+# long wire on M2 to M4 can have several times that resistance: at the top
+# a 177 um bus net reached 1.1 ns of slew at SS. Slew and capacitance are
+# repaired on the global routes first.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 global_connect
