@@ -45,12 +45,18 @@ if {$sdc_mode eq "flow"} {
     -group {lclk0 lclk1 lclk2 lclk3 fclk rclk} -group {sclk}
 }
 
-# The lane clocks and fclk come from separate sources and no functional
-# path joins them. Only scan hops through lockup latches run between
-# them, and those are timed on sclk in shift.
-if {$sdc_mode ne "shift"} {
-  set_clock_groups -name separate_sources -asynchronous \
-    -group {lclk0} -group {lclk1} -group {lclk2} -group {lclk3} -group {fclk}
+# The lane clocks and fclk come from separate sources. Outside shift only
+# scan hops join them, into scan inputs that scan_en holds deselected: the
+# bus columns sit at the die's edges and join the chains of lanes 0 and 3
+# once the chains are stitched. These hops keep a bound of one lane period
+# and have no hold check. Shift times them on sclk.
+if {$sdc_mode ne "shift" && [llength [get_cells -quiet scan_lockup_*]] > 0} {
+  foreach lane {0 3} {
+    set_max_delay 900 -ignore_clock_latency -from [get_clocks lclk$lane] -to [get_clocks fclk]
+    set_max_delay 900 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks lclk$lane]
+    set_false_path -hold -from [get_clocks lclk$lane] -to [get_clocks fclk]
+    set_false_path -hold -from [get_clocks fclk] -to [get_clocks lclk$lane]
+  }
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -161,12 +167,32 @@ if {$sdc_mode eq "func"} {
   }
 }
 
+# The flow times every port on sclk as shift does, beside its own clock,
+# so that hold is repaired for both modes.
 if {$sdc_mode eq "flow"} {
   set outside [at_mean_arrival sclk]
   set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*] scan_en}]
   set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*] scan_en}]
   set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+
+  set shared_in  [get_ports {l*_slc_* nb_in[*] rp_req rp_we rp_addr[*] rp_wdata[*]}]
+  set shared_out [get_ports {l*_afe_* nb_out[*] rp_ack rp_rdata[*]}]
+  set_input_delay  {*}$outside -add_delay -min 0    $shared_in
+  set_input_delay  {*}$outside -add_delay -max 4000 $shared_in
+  set_output_delay {*}$outside -add_delay -min 0    $shared_out
+  set_output_delay {*}$outside -add_delay -max 4000 $shared_out
+}
+
+# In functional mode scan_en is 0 by case analysis, so the chain heads'
+# scan inputs, the only loads of scan_in, are deselected. The equivalence
+# check holds scan_en at 0 and finds the next state of every register
+# equal to the RTL's, where scan_in reaches none. The half-cycle setup
+# into the falling-edge heads is therefore given one more lane period,
+# and hold stays at its edge.
+if {$sdc_mode eq "func"} {
+  set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 }
 
 # Every port but the clocks, resets and test_mode is timed on sclk in

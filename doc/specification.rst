@@ -415,6 +415,14 @@ chains, and a lockup latch (``DLLx1``) is placed where a chain changes clock
 tree or level. The scan ports stand in the RTL with their outputs tied low
 until the chains are stitched.
 
+A top chain of lane i runs in the following order: the top's falling-edge
+flip-flops of that lane, the partition chain, the ``fclk`` and ``rclk``
+flip-flops nearest to partition i, and last the top's rising-edge
+flip-flops of the lane. Every chain therefore ends on its lane clock, on
+which ``scan_out`` is timed in functional mode. The second stage of a
+synchronizer follows its first stage directly, so that the first stage
+feeds no other flip-flop.
+
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with
 the test enable on ``scan_en``.
 
@@ -446,19 +454,26 @@ the supply pins on M6.
 -------
 
 The four partitions are placed in a row along the south edge, lane 0 at the
-west, with channels of 10 um (at most 12 um). Above each partition lies a
+west, with channels of 10 um (at most 12 um). A strip of 16 rows (4.32 um)
+between the partitions and the die's south edge holds the port buffers and
+hold cells of the slicer and AFE ports, the lane clock muxes and the buffer
+that drives each partition's ``lclk`` pin. Above each partition lies a
 band about 56 um high that holds the lane's two SRAMs side by side and the
 top's logic of the lane. The SRAMs keep orientation R0 or MY, because their
 pins are M4 shapes on one side edge, and face the lane logic. The register
 port and the ``rclk`` side of the synchronizers sit at the north middle. The
 ``nb_in`` flip-flops form a column at the west edge and the ``nb_out``
-flip-flops a column at the east edge. The 544 bus wires cross the band on M6
-over the SRAMs, which block M1 to M4, and on M4 in a corridor about 14 um
-high above the monitor SRAMs. The band carries no M6 power straps where the
-bus runs. Signals route on M2 to M7.
+flip-flops a column at the east edge, each held to the outer 9 um of its
+column by a fence. The 544 bus wires cross the band on M6 over the SRAMs,
+which block M1 to M4, and on M4 and M6 in a corridor about 14 um high above
+the monitor SRAMs. The corridor carries no M6 power straps. Signals route
+on M2 to M7.
 
-The top adds M5 straps over the SRAMs' M4 supply pins and M7 to M9 straps
-over the whole die. It is fed from bumps on M9 at most 40 um apart for each
+The top adds M5 straps over the SRAMs' M4 supply pins, M6 straps across
+the band outside the corridor, and M7 to M9 straps over the whole die. The
+M6 straps over the SRAMs take about 12% of the M6 tracks there. Without
+them the SRAMs were fed through M5 alone, and the static drop reached 38.7%
+at ``u_gain1/u_ram``. It is fed from bumps on M9 at most 40 um apart for each
 rail, each given to sign-off as its pad footprint on the M9 straps. Each
 SRAM is counted at 4 mW. The static drop limit of 3% is shared as 0.6% in
 the partition and 2.4% in the top, because the drops of the two levels add.
@@ -481,7 +496,14 @@ flat, from the top port                                       350 ps    420 ps
 ============================================================  ========  ========
 
 The top's lane registers are built to the partition's flat mean arrival.
-The ``fclk`` tree uses low-Vt ``BUFx12f`` buffers on M6 and M7.
+Each lane clock mux is placed at its clock port, below the partition's
+``lclk`` pin, and drives two buffers beside it: one for the partition pin,
+delayed to 95 ps from the port, and one towards the root of the top's tree.
+The ``rclk`` tree is delayed to the mean of the lanes' arrivals. The
+``fclk`` tree, which spans the die between the two bus columns, arrives
+later than the others, so the partition pins take nearly all of their
+100 ps share to bring the mean arrival of ``sclk`` in shift mode nearer to
+the bus columns.
 
 Hold is handled as follows for the four known risks.
 

@@ -61,6 +61,12 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, by placement"
 
 [[crossing]]
+scheme = "other"
+from   = ["l0_rst_n", "l1_rst_n", "l2_rst_n", "l3_rst_n"]
+to     = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n"]
+reason = "each partition takes its lane reset into a reset_sync of its own, judged by the partition's crossings check"
+
+[[crossing]]
 scheme = "reset"
 from   = ["l0_rst_n", "l1_rst_n", "l2_rst_n", "l3_rst_n", "reg_rst_n"]
 reason = "lane and register port resets, asynchronous, each into its reset_sync"

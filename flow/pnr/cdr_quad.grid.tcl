@@ -8,30 +8,82 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ======================================================================
-# Bus paths kept free of M6 straps
+# Bus flop columns
 # ======================================================================
 
-# The neighbor's bus crosses the band on M6 over the SRAM row and on M4 in
-# the corridor above the monitor SRAMs. A temporary M6 blockage over both,
-# across the whole die, makes pdngen cut its M6 straps there. It is removed
-# again after pdngen, so that the router may use those tracks.
-set sram_bottom ""
+# The nb_in flops are fenced to the west column and the nb_out flops to
+# the east column, next to their ports, with the inverters and buffers
+# that follow them. The detailed placer keeps every other cell out of a
+# fence, so each fence takes only the outer half of its column and the
+# port buffers find rows beside it.
+proc bus_cells {block pattern} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        lappend cells $inst
+        set nets [list [[$inst findITerm QN] getNet]]
+        for {set level 0} {$level < 2} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {[$iterm isInputSignal] && [string match u_nb_pipe/* [$load getName]]
+                        && [$load findITerm SI] eq "NULL"} {
+                        lappend cells $load
+                        lappend next [[$load getFirstOutput] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+set core  [$block getCoreArea]
+set fence [expr {round($edge_column_um * $dbu / 2)}]
+foreach {side x_low x_high pattern} [list \
+        west [$core xMin] [expr {[$core xMin] + $fence}] u_nb_pipe/west_q* \
+        east [expr {[$core xMax] - $fence}] [$core xMax] u_nb_pipe/east_q*] {
+    set region [odb::dbRegion_create $block nb_$side]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_low [$core yMin] $x_high [$core yMax]
+    set group [odb::dbGroup_create $region nb_$side]
+    set cells [bus_cells $block $pattern]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    set flops [llength [lmap inst $cells {expr {[$inst findITerm SI] ne "NULL" ? 1 : [continue]}}]]
+    puts "Bus cells fenced to the $side column: [llength $cells], $flops of them flops"
+    if {$flops != 544} {
+        stop_flow "$flops bus flops match $pattern, 544 expected"
+    }
+}
+
+# ======================================================================
+# Bus corridor kept free of M6 straps
+# ======================================================================
+
+# The neighbor's bus crosses the band on M6 and on M4 in the corridor
+# above the monitor SRAMs. A temporary M6 blockage over the corridor,
+# across the whole die, makes pdngen cut its M6 straps there. It is
+# removed again after pdngen, so that the router may use those tracks.
+# Over the SRAMs the M6 straps stay: without them the SRAM supply ran
+# through M5 alone and dropped 38.7% at u_gain1/u_ram.
 set monitor_top ""
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {![string match fakeram* $cell]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {$sram_bottom eq "" || [$box yMin] < $sram_bottom} {
-        set sram_bottom [$box yMin]
-    }
-    if {$cell eq "fakeram_256x64" && ($monitor_top eq "" || [$box yMax] > $monitor_top)} {
-        set monitor_top [$box yMax]
+    if {$cell eq "fakeram_256x64"} {
+        set box [$inst getBBox]
+        if {$monitor_top eq "" || [$box yMax] > $monitor_top} {
+            set monitor_top [$box yMax]
+        }
     }
 }
 set die         [$block getDieArea]
-set bus_bottom  $sram_bottom
+set bus_bottom  $monitor_top
 set bus_top     [expr {$monitor_top + round($corridor_height_um * $dbu)}]
 set bus_keepout [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
                      [$die xMin] $bus_bottom [$die xMax] $bus_top]
@@ -51,8 +103,7 @@ puts [format "M6 strap offset         %10.3f um" $m6_offset]
 # ======================================================================
 
 # M5 straps run the full height of the band and over the SRAMs, where
-# they tie the SRAMs' M4 pins up. M6 joins them to M7 in the strips south
-# and north of the bus paths and in the channels beside the partitions.
+# they tie the SRAMs' M4 pins up to the M6 straps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -7,10 +7,12 @@ set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 set core_margin_um 1.08
 
-# Four lanes in a row with their channels, an nb_ column at each edge, and
-# above the lanes the SRAM band and a margin for the register port.
+# Four lanes in a row with their channels, an nb_ column at each edge,
+# below the lanes a strip of rows for the port buffers, hold cells and
+# clock muxes, and above them the SRAM band and a margin for the register
+# port.
 set core_width  [expr {4 * $lane_width + 3 * $lane_channel_um + 2 * $edge_column_um}]
-set core_height [expr {$lane_height + $band_height_um + $north_margin_um}]
+set core_height [expr {$south_strip_um + $lane_height + $band_height_um + $north_margin_um}]
 set core_width  [expr {0.432 * ceil($core_width / 0.432)}]
 set core_height [expr {0.54 * ceil($core_height / 0.54)}]
 set core_size   [list $core_width $core_height]

@@ -15,9 +15,9 @@ proc on_track {value} {
 # Partitions
 # ======================================================================
 
-# Lane 0 at the west, flush with the core's south edge. The partition's
-# x is kept on a 0.432 um step so its M5 pins stay on the top's tracks.
-set lane_y [lindex $core_box 1]
+# Lane 0 at the west, above the south strip. The partition's x is kept
+# on a 0.432 um step so its M5 pins stay on the top's tracks.
+set lane_y [snap [expr {[lindex $core_box 1] + $south_strip_um}] 0.27]
 for {set lane 0} {$lane < 4} {incr lane} {
     set x [expr {[lindex $core_box 0] + $edge_column_um + $lane * ($lane_width + $lane_channel_um)}]
     set x [snap $x 0.432]
@@ -70,12 +70,19 @@ foreach bterm [$block getBTerms] {
     lappend south_placed $name
 }
 
-# Ports of lane i that reach no partition pin (the lane clock behind its
-# clock_mux, the lane reset) go in the channel west of that lane.
+# A lane clock port takes the x of the partition's lclk pin, where its
+# clock mux and the pin's buffer are placed. Other ports of lane i that
+# reach no partition pin (the lane reset) go in the channel west of that
+# lane.
 foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
     if {[regexp {^(lclk|l)([0-3])} $name -> prefix lane] && [lsearch -exact $south_placed $name] < 0} {
-        set x [expr {$lane_x($lane) - $lane_channel_um / 2 + [llength [array names channel_used $lane,*]] * 0.432}]
-        set channel_used($lane,$name) 1
+        if {$prefix eq "lclk"} {
+            set box [[$block findITerm u_lane$lane/lclk] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        } else {
+            set x [expr {$lane_x($lane) - $lane_channel_um / 2 + [llength [array names channel_used $lane,*]] * 0.432}]
+            set channel_used($lane,$name) 1
+        }
         place_pin -pin_name $name -layer $pin_layer -location [list [on_track $x] 0.096] \
             -pin_size {0.024 0.192} -force_to_die_boundary
         lappend south_placed $name

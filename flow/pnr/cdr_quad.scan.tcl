@@ -4,8 +4,10 @@
 
 # The RTL wires top scan_in[16 * i + j] straight to partition i's
 # scan_in[j]. Stitching moves the partition input behind the top's
-# falling-edge flops of that lane, so they head the chain, and hangs the
-# top's rising-edge flops after the partition's scan_out[j].
+# falling-edge flops of that lane, so they head the chain. After the
+# partition's scan_out[j] come the fclk and rclk flops, and last the
+# top's rising-edge flops of the lane, so that every chain ends on its
+# lane clock, as scan_out is timed in functional mode.
 
 source $script_dir/scan_procs.tcl
 
@@ -42,6 +44,73 @@ if {[dict size $lane_length] != $lane_chains} {
 
 set first_stages [sync_first_stages $netlist $design $block]
 
+# A synchronizer's first stage may feed nothing but its second stage, so
+# the second stage follows it in the chain.
+proc next_stage {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+        set next_nets {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $inst || ![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[$load findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+                    return $load
+                }
+                set output [$load getFirstOutput]
+                if {$output ne "NULL"} {
+                    lappend next_nets [$output getNet]
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return ""
+}
+
+# sync_first_stages also names a second stage whose inverter lies outside
+# the synchronizer. Only a stage followed by another of its own
+# synchronizer is a first stage.
+set paired_stages [dict create]
+foreach name [dict keys $first_stages] {
+    set inst [$block findInst $name]
+    set second [next_stage $inst]
+    if {$second ne "" && [file dirname [$second getName]] eq [file dirname $name]} {
+        dict set paired_stages $name $second
+    }
+}
+set first_stages $paired_stages
+puts "Synchronizer first stages: [dict size $first_stages]"
+
+proc pair_sync_stages {insts first_stages} {
+    set second_of [dict create]
+    foreach inst $insts {
+        set name [$inst getName]
+        if {![dict exists $first_stages $name]} {
+            continue
+        }
+        set second [dict get $first_stages $name]
+        if {[lsearch -exact $insts $second] < 0} {
+            stop_flow "the second stage of $name is in another clock domain"
+        }
+        dict set second_of $name $second
+    }
+    set seconds [dict values $second_of]
+    set ordered {}
+    foreach inst $insts {
+        if {[lsearch -exact $seconds $inst] >= 0} {
+            continue
+        }
+        lappend ordered $inst
+        if {[dict exists $second_of [$inst getName]]} {
+            lappend ordered [dict get $second_of [$inst getName]]
+        }
+    }
+    return $ordered
+}
+
 set domains [dict create]
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
@@ -60,17 +129,24 @@ proc edge_order {insts band_height} {
             lappend rising $inst
         }
     }
-    return [concat [serpentine $falling $band_height] [serpentine $rising $band_height]]
+    return [pair_sync_stages [concat [serpentine $falling $band_height] [serpentine $rising $band_height]] \
+                $::first_stages]
 }
 
-# Splits an ordered list into count runs of nearly equal length.
+# Splits an ordered list into count runs of nearly equal length. A run
+# never ends between the two stages of a synchronizer.
 proc split_even {items count} {
     set runs {}
     set total [llength $items]
+    set first 0
     for {set k 0} {$k < $count} {incr k} {
-        set first [expr {$k * $total / $count}]
-        set last  [expr {($k + 1) * $total / $count - 1}]
+        set last [expr {($k + 1) * $total / $count - 1}]
+        if {$last >= 0 && $last < $total - 1 && [dict exists $::first_stages [[lindex $items $last] getName]]} {
+            incr last
+        }
+        set last [expr {max($last, $first - 1)}]
         lappend runs [lrange $items $first $last]
+        set first [expr {$last + 1}]
     }
     return $runs
 }
@@ -96,15 +172,38 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
 }
 
-set shared {}
+# The fclk and rclk flops go to the chains of the nearest partition, so
+# that the bus columns join the outer lanes' chains and no hop crosses
+# the die.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set box [[$block findInst u_lane$lane] getBBox]
+    set lane_center($lane) [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest($lane) {}
+}
 foreach domain [lsort [dict keys $domains]] {
-    if {$domain ni $lane_domains} {
-        lappend shared {*}[edge_order [dict get $domains $domain] $band_height]
+    if {$domain in $lane_domains} {
+        continue
+    }
+    foreach inst [dict get $domains $domain] {
+        lassign [inst_center $inst] x y
+        set best 0
+        for {set lane 1} {$lane < $lanes} {incr lane} {
+            if {abs($x - $lane_center($lane)) < abs($x - $lane_center($best))} {
+                set best $lane
+            }
+        }
+        dict lappend nearest($best) $domain $inst
     }
 }
-set runs [split_even $shared $scan_chains]
-for {set c 0} {$c < $scan_chains} {incr c} {
-    lappend top_flops($c) {*}[lindex $runs $c]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set shared {}
+    foreach domain [lsort [dict keys $nearest($lane)]] {
+        lappend shared {*}[edge_order [dict get $nearest($lane) $domain] $band_height]
+    }
+    set runs [split_even $shared $lane_chains]
+    for {set j 0} {$j < $lane_chains} {incr j} {
+        set shared_flops([expr {$lane * $lane_chains + $j}]) [lindex $runs $j]
+    }
 }
 
 # ======================================================================
@@ -113,6 +212,8 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 
+# A lockup latch is placed at the flop that it feeds, so that its output,
+# which leaves half a period after the source's edge, has a short wire.
 proc add_lockup {block master name source_net clock_net x y} {
     set latch [odb::dbInst_create $block $master $name]
     $latch setLocation $x $y
@@ -132,25 +233,22 @@ set tie_nets {}
 for {set c 0} {$c < $scan_chains} {incr c} {
     set lane [expr {$c / $lane_chains}]
     set j    [expr {$c % $lane_chains}]
-    set chain $top_flops($c)
-
-    # Move a synchronizer's first stage off the chain tail
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [dict exists $first_stages [[lindex $chain $last] getName]]} {
-        set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-        incr last -1
-    }
-
-    # Falling-edge flops ahead of the partition
+    # Falling-edge flops ahead of the partition, then the shared domains,
+    # then the lane's rising-edge flops
     set partition [$block findInst u_lane$lane]
     set head {}
-    set rest {}
-    foreach inst $chain {
+    set tail {}
+    foreach inst $top_flops($c) {
         if {[string match SDFL* [[$inst getMaster] getName]]} {
             lappend head $inst
         } else {
-            lappend rest $inst
+            lappend tail $inst
         }
+    }
+    set rest [concat $shared_flops($c) $tail]
+    set chain [concat $head $rest]
+    if {[llength $rest] > 0 && [dict exists $first_stages [[lindex $rest end] getName]]} {
+        stop_flow "chain $c would end on the synchronizer stage [[lindex $rest end] getName]"
     }
     set head_pin [$partition findITerm "scan_in\[$j\]"]
     set source_net [$head_pin getNet]
@@ -178,9 +276,8 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     foreach inst $rest {
         set domain [flop_domain $inst]
         if {$domain ne $previous_domain} {
-            lassign [$inst getLocation] x y
             set source_net [add_lockup $block $lockup_master "scan_lockup_${c}_$lockups" \
-                                $source_net $previous_clock $x $y]
+                                $source_net $previous_clock {*}[$inst getLocation]]
             incr lockups
         }
         [$inst findITerm SI] connect $source_net
@@ -229,31 +326,3 @@ puts "Scan chains: $scan_chains, longest $longest flops across levels, $lockup_c
 if {$longest > $chain_limit} {
     stop_flow "chain of $longest flops across levels exceeds $chain_limit"
 }
-
-# ======================================================================
-# Partition inputs
-# ======================================================================
-
-# A slicer input of the top runs straight from its port to the partition
-# pin just north of it, where the partition buffers it. A second buffer
-# at the top finds no row between the two and was legalized above the
-# partitions, so every slicer bit crossed a partition twice and global
-# routing did not converge. These nets are kept as they are.
-set kept_nets 0
-foreach bterm [$block getBTerms] {
-    if {![string match l?_slc_* [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set partition_only 1
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "cdr_lane"} {
-            set partition_only 0
-        }
-    }
-    if {$partition_only} {
-        $net setDoNotTouch 1
-        incr kept_nets
-    }
-}
-puts "Slicer inputs kept unbuffered: $kept_nets"

@@ -7,6 +7,7 @@ set lane_channel_um     10.0
 set band_height_um      56.0
 set edge_column_um      18.0
 set north_margin_um     5.0
+set south_strip_um      4.32
 set corridor_height_um  14.0
 set macro_halo_um       2.0
 
