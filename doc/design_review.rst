@@ -14,7 +14,7 @@ Each review worked concrete cases through the plan and reported only faults
 that it could show with a failing case. The findings and their fixes are
 listed in the following table. Severity is S (serious) or M (minor). The last
 column names the test or run that covers the finding and its state after
-runs 09 and 10 (``runs/``), where every bench run named passes, on the RTL
+runs 11 and 12 (``runs/``), where every bench run named passes, on the RTL
 and on the partition's netlists.
 
 .. list-table::
@@ -47,9 +47,11 @@ and on the partition's netlists.
        320 ps (``hclk``) in the partition. The top's lane registers are built
        to the partition's flat mean.
      - Insertion and skew script. Open: the partition keeps its lclk
-       share (238.0 ps mean) but not hclk's (367.8 ps, run 09), and flat
-       the partition pins arrive 285 to 474 ps after the top port against
-       100 ps, with 194 to 309 ps of skew across levels (run 10).
+       share (237.6 ps mean) but not hclk's (366.1 ps, run 11). Flat, the
+       partition pins arrive 104.9 to 106.3 ps after the top port against
+       100 ps and the partitions' registers stand at 295.5 to 334.8 ps,
+       but the top's lane registers stand at 403 to 521 ps mean, 209 to
+       322 ps from them across levels (run 12).
    * - 3
      - The partition outline sized at synthesis routes at 63 to 72%
        utilization.
@@ -63,10 +65,10 @@ and on the partition's netlists.
      - Bumps at most 40 um apart for each rail, given as pad footprints on
        the M9 straps; M5 straps over the SRAM pins; 0.6% in the partition
        and 2.4% in the top.
-     - Sign-off ``ir``: the partition passes 0.6% (run 09); the top, fed
+     - Sign-off ``ir``: the partition drops 0.25% (run 11); the top, fed
        at its bumps given as pad footprints (``signoff/cdr_quad.bumps.toml``),
-       drops 38.7% (VDD) at ``u_gain1/u_ram``, whose supply reaches it through
-       too little metal (run 10, open).
+       drops 2.42% (VDD) and 2.46% (VSS) at the gain SRAMs against 2.4%
+       once M6 straps cross the SRAM row (run 12, open; 38.7% in run 10).
    * - 5
      - The flow repairs against one SDC, so with ``scan_en`` held no shift
        path gets hold repair.
@@ -74,9 +76,9 @@ and on the partition's netlists.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, with each
        functional clock and ``sclk`` exclusive behind their clock mux.
      - Flow SDC from the first run; sign-off hold in ``shift`` at FF passes
-       in the partition (run 09); at the top it misses, -233 ps at SS
-       on the slicer inputs at the partition pins and -262 ps at FF in flat
-       timing (run 10, open).
+       in the partition (run 11); at the top it misses by -131 ps at
+       sign-off and -131.5 ps at FF in flat timing, from the register port
+       into lane 3, whose top tree arrives late (run 12, open).
    * - 6
      - The innovation variance has no floor, so after reset or idle windows
        the normalized gain overflows and the first window wraps ``afe_pi``.
@@ -88,16 +90,21 @@ and on the partition's netlists.
      - The ``fclk`` tree adds 373 to 416 ps at SS against 350 ps.
      - M
      - Low-Vt ``BUFx12f`` on M6 and M7 with clock wire RC of those layers.
-     - Insertion script, flat at SS: fclk 182.3 ps mean, 213.7 ps latest,
-       51.3 ps skew, within 350 ps and 80 ps (run 10, closed).
+     - Insertion script, flat at SS. Open: with the bus flops held to their
+       edge columns, fclk stands at 407.2 ps mean, 502.5 ps latest and
+       129.4 ps of skew (run 12). The low-Vt BUFx12f trunk on M6 and M7 was
+       not built; the 182.3 ps of run 10 had the bus flops spread over the
+       die.
    * - 8
      - Over the SRAMs only M6 is free, and the bus and register wires fill
        71% of its tracks.
      - M
      - Band raised to about 56 um with an M4 corridor of about 14 um above
        the monitor SRAMs, and no M6 straps where the bus runs.
-     - Top global route: 0 overflow, 19.2% of resources used, and no
-       congested tile, so no congestion map is written (run 10).
+     - Top global route: 0 overflow, 17.6% of resources used, and no
+       congested tile, so no congestion map is written (run 12). The M6
+       power straps now cross the SRAM row, and only the corridor is kept
+       free of them, since without them the SRAMs dropped 38.7%.
    * - 9
      - A reacquire late in a window misses the read already issued, so the
        next update runs on a tracking gain.

@@ -28,4 +28,5 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 09    cdr_lane   24        sign-off    +23.5 ps     --           0 ps         +11   0         0     6,276        09_lane_signoff.rst
 10    cdr_quad   24        sign-off    -269 ps      --           --           -164  0         0     2,531        10_top_first_pass.rst
 11    cdr_lane   24        sign-off    +27.0 ps     --           0 ps         +11   0         0     6,276        11_lane_rerun.rst
+12    cdr_quad   24        sign-off    -178 ps      --           --           -131  0         0     2,871        12_top_second_pass.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================
