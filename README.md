@@ -34,7 +34,7 @@ Bench figures come from the sign-off runs.
 | Loop latency | at most 20 lclk cycles | 12 on every window | bench, runs 11, 12 |
 | Update interval | one update per 8 lclk cycles | 8 | bench, runs 11, 12 |
 | Sign-off, cdr_lane | SIGNOFF PASS | OPEN: 27 checks pass, rtl open (2 of 3,868 registers) | run 11 |
-| Sign-off, cdr_quad | SIGNOFF PASS | OPEN: 20 checks pass (DRC, LVS trace, routing, grid, macros, placement, structure, constrained, exceptions, SDC, bench, coverage, mutants, power, record among them); open in `signoff/pending`: slack, electrical, clocks, crossings, equiv, rtl, ir, gatesim (tool row); levels open on the partition | run 12 |
+| Sign-off, cdr_quad | SIGNOFF PASS | OPEN: 20 checks pass (DRC, LVS trace, routing, grid, macros, placement, structure, constrained, exceptions, SDC, bench, coverage, mutants, power, goals among them; record written); open in `signoff/pending`: slack, electrical, clocks, crossings, equiv, rtl, ir, gatesim (tool row); levels open on the partition | run 12 |
 | Setup and hold, both modes, SS TT FF | no negative slack | partition +27.0 ps setup, +11.1 ps hold; top -178 ps setup (the bus across the die), -131 ps hold (missed) | runs 11, 12 |
 | Flat timing (own script, both netlists) | no negative slack | SS func setup -326 ps, SS shift hold -45 ps, FF func hold -7.4 ps, FF shift hold -131.5 ps (missed) | run 12 |
 | Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk mean 237.6, latest 252.4 ps (missed); hclk mean 366.1, latest 385.5 ps (missed) | run 11 |
@@ -48,8 +48,8 @@ Bench figures come from the sign-off runs.
 | Static IR drop | 0.6% partition, 2.4% top | partition 0.25%; top 2.42% VDD, 2.46% VSS at the gain SRAMs (missed, 38.7% in run 10) | runs 11, 12 |
 | Scan chains | at most 400 flops across levels; every chain shifts | partition 16 chains of 228 to 240, all shift; top 64 chains of 253 to 299 across levels, 76 lockups, all shift | runs 11, 12 |
 | Four-state reset simulation | no control output unknown after reset | partition none; top none, with the power-on order of the specification | runs 11, 12 |
-| Coverage | 90% of lines and branches | quad 99.7% lines; lane 100%, 100% | runs 11, 12 |
-| Mutants | 85% of all, 70% of control | quad 28 of 30; lane 27 of 30 | runs 11, 12 |
+| Coverage | 90% of lines and branches | quad 99.7% lines, 99.65% branches; lane 100%, 100% | runs 11, 12 |
+| Mutants | 85% of all, 70% of control | quad 28 of 30, 18 of 20; lane 27 of 30, 17 of 20 | runs 11, 12 |
 | Partition size (estimate) | about 27,000 instances | 44,049 synthesized cells, 49,329 final standard cells, at 24 detector positions | run 11 |
 | Top own logic (estimate) | about 14,000 instances | 9,562 synthesized cells | run 12 |
 
