@@ -8,7 +8,9 @@ Run 12: Second Pass of cdr_quad by make
 
 The top was rebuilt from its netlist to GDS by ``make
 build/cdr_quad/6_final.gds`` on the partition views of run 11, with the
-fixes that run 10 called for, and judged by ``make signoff-cdr_quad``.
+fixes that run 10 called for, and judged by ``make signoff-cdr_quad``, then
+again by ``signoff run signoff/cdr_quad.toml --record`` once the pending
+rows matched (commit a37c96a).
 Four earlier attempts of this pass were stopped at the tree or at global
 route, once their reports showed the cause that the next one fixed. The
 flow took about 50 minutes on 8 threads, the sign-off run about 30

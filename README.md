@@ -26,7 +26,8 @@ The figures come from the runs named in the last column, described in
 `runs/`. Run 11 rebuilt the partition from its route stage with the
 scripts of commit d4be1f2 and signed it off. Run 12 built the top from its
 netlist to GDS by `make` with the scripts of commit ef0f9ff and signed it
-off, with the pending rows and run records of the commit that follows it.
+off with the pending rows of commit a37c96a; its figures are recorded in
+`runs/signoff.csv` from commit 205e7a9 on.
 Bench figures come from the sign-off runs.
 
 | Target | Requirement | Measured | Run |
