@@ -121,7 +121,9 @@
       "+test=saturate",
       "+test=resets +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=minreset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resetsweep +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

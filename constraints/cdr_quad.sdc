@@ -45,20 +45,6 @@ if {$sdc_mode eq "flow"} {
     -group {lclk0 lclk1 lclk2 lclk3 fclk rclk} -group {sclk}
 }
 
-# The lane clocks and fclk come from separate sources. Outside shift only
-# scan hops join them, into scan inputs that scan_en holds deselected: the
-# bus columns sit at the die's edges and join the chains of lanes 0 and 3
-# once the chains are stitched. These hops keep a bound of one lane period
-# and have no hold check. Shift times them on sclk.
-if {$sdc_mode ne "shift" && [llength [get_cells -quiet scan_lockup_*]] > 0} {
-  foreach lane {0 3} {
-    set_max_delay 900 -ignore_clock_latency -from [get_clocks lclk$lane] -to [get_clocks fclk]
-    set_max_delay 900 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks lclk$lane]
-    set_false_path -hold -from [get_clocks lclk$lane] -to [get_clocks fclk]
-    set_false_path -hold -from [get_clocks fclk] -to [get_clocks lclk$lane]
-  }
-}
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -148,14 +134,14 @@ if {$sdc_mode ne "shift"} {
 # Scan ports
 # ======================================================================
 
-# In functional mode chain 16i+j ends in partition i, so its ports are
-# timed on that lane's clock, at 40% of its period.
+# In functional mode each chain's ports are timed on the clock of its
+# flops, at 40% of its period: chain 16i+j and chain 64+i on lane i's
+# clock, chains 68 to 71 on fclk and chain 72 on rclk.
 if {$sdc_mode eq "func"} {
   foreach lane $lanes {
-    set first      [expr {16 * $lane}]
-    set chain_in   {}
-    set chain_out  {}
-    for {set chain $first} {$chain < $first + 16} {incr chain} {
+    set chain_in  {}
+    set chain_out {}
+    foreach chain [list {*}[lmap j {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {expr {16 * $lane + $j}}] [expr {64 + $lane}]] {
       lappend chain_in  "scan_in\[$chain\]"
       lappend chain_out "scan_out\[$chain\]"
     }
@@ -165,6 +151,18 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$outside -min 0   [get_ports $chain_out]
     set_output_delay {*}$outside -max 362 [get_ports $chain_out]
   }
+
+  set outside [at_mean_arrival fclk]
+  set_input_delay  {*}$outside -min 0   [get_ports {scan_in[68] scan_in[69] scan_in[70] scan_in[71]}]
+  set_input_delay  {*}$outside -max 400 [get_ports {scan_in[68] scan_in[69] scan_in[70] scan_in[71]}]
+  set_output_delay {*}$outside -min 0   [get_ports {scan_out[68] scan_out[69] scan_out[70] scan_out[71]}]
+  set_output_delay {*}$outside -max 400 [get_ports {scan_out[68] scan_out[69] scan_out[70] scan_out[71]}]
+
+  set outside [at_mean_arrival rclk]
+  set_input_delay  {*}$outside -min 0    [get_ports {scan_in[72]}]
+  set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[72]}]
+  set_output_delay {*}$outside -min 0    [get_ports {scan_out[72]}]
+  set_output_delay {*}$outside -max 4000 [get_ports {scan_out[72]}]
 }
 
 # The flow times every port on sclk as shift does, beside its own clock,
@@ -185,11 +183,12 @@ if {$sdc_mode eq "flow"} {
 }
 
 # In functional mode scan_en is 0 by case analysis, so the chain heads'
-# scan inputs, the only loads of scan_in, are deselected. The equivalence
-# check holds scan_en at 0 and finds the next state of every register
-# equal to the RTL's, where scan_in reaches none. The half-cycle setup
-# into the falling-edge heads is therefore given one more lane period,
-# and hold stays at its edge.
+# scan inputs, in the partitions and at the top the only loads of
+# scan_in, are deselected. The equivalence check holds scan_en at 0 and
+# finds the next state of every register equal to the RTL's, where
+# scan_in reaches none. The half-cycle setup into the falling-edge heads
+# of chains 64 to 67 is therefore given one more period, and hold stays
+# at its edge.
 if {$sdc_mode eq "func"} {
   set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
   set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
@@ -204,26 +203,6 @@ if {$sdc_mode eq "shift"} {
   set_input_delay  {*}$outside -max 4000 $shift_in
   set_output_delay {*}$outside -min 0    [all_outputs]
   set_output_delay {*}$outside -max 4000 [all_outputs]
-}
-
-# The partitions' scan inputs reach only the scan inputs of their chains'
-# first flops, which scan_en holds deselected outside shift. The
-# partition's equivalence check proves it: with scan_en at 0 its final
-# netlist equals the RTL, where scan_in drives nothing. The lane clock
-# paths into them from the top's falling-edge chain heads are half-cycle
-# paths with no functional data, so they are not timed on the lane clocks.
-# Shift mode times them on sclk.
-# With the partitions as timing views their scan_in pins end the paths.
-# Read flat, the paths pass them.
-if {$sdc_mode ne "shift"} {
-  foreach lane $lanes {
-    if {[llength [get_cells -quiet u_lane$lane/*]] > 0} {
-      set_false_path -from [get_clocks lclk$lane] -through [get_pins u_lane$lane/scan_in[*]] \
-        -to [get_clocks lclk$lane]
-    } else {
-      set_false_path -from [get_clocks lclk$lane] -to [get_pins u_lane$lane/scan_in[*]]
-    }
-  }
 }
 
 # ======================================================================

@@ -164,3 +164,130 @@ following table. Nothing was run for them before the fixes were made.
      - S
      - No reset on the 1,088 data flops of the bus (specification 3.4).
      - Bench run ``test=resets``, words across ``fab_rst_n``.
+
+3. Revision after the First Full Pass
+=====================================
+
+The first full pass of both levels to GDS showed four parts of the plan
+that missed their targets for reasons of structure, not of tuning. Each
+part was changed in the plan and the specification as listed in the
+following table, with the figures that showed the fault. A state of open
+means that no run has covered the row yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 30 32
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - 15
+     - With the bus stages at the die's edges, the 680 um crossing takes
+       about 870 ps of repeaters at SS against about 850 ps (setup
+       -178 ps), the ``fclk`` tree spans the die (502.5 ps latest, 129.4 ps
+       of skew), and hold cells on ``nb_in`` are a large part of the port
+       class, 5.14% of the top's 13.07% of hold buffers (run 12).
+     - S
+     - The two stages are fenced groups in the band at about one third and
+       two thirds of the die width. Each leg is about 233 um, about 300 ps
+       at SS against 485 ps, 835 ps and 420 ps, and the ``fclk`` tree
+       reaches only the two groups (specification 7.2 and 8).
+     - Sign-off setup at SS on the three legs and hold at FF on ``nb_in``;
+       insertion and skew script for ``fclk``; hold-buffer script, port
+       class. State: open, no run yet.
+   * - 16
+     - The divider flop, its select inverter and the AO22 take about
+       125 ps before the ``hclk`` tree, so the partition's ``hclk`` stands at
+       385.5 ps latest against 320 ps after three builds (runs 06, 07, 09,
+       and 11). ``hclk`` also stops during the lane reset, so the ``hclk``
+       reset synchronizer is unclocked while its clear is asserted.
+     - S
+     - ``hclk`` is divided by a clock gate on ``lclk`` that passes every
+       second edge, with its enable forced on by ``test_mode`` and during
+       the lane reset. The gate adds about 40 ps at SS before the ``hclk``
+       tree (specification 2 and 3).
+     - Insertion and skew script on the partition; four-state reset
+       simulation of both final netlists; bench run ``test=resets``.
+       State: open, no run yet.
+   * - 17
+     - Padded on the tree builder's estimate, the top's lane registers
+       come out 70 to 190 ps later once extracted, at 403 to 521 ps mean
+       against the partitions' 296 to 334 ps, so skew across levels
+       reaches 322 ps and shift hold at FF misses by 131.5 ps from the
+       register port into lane 3 (run 12).
+     - S
+     - The top's lane trees are built without padding and brought to the
+       partitions' flat mean by a clock ECO on the routed design (row R2,
+       specification 8).
+     - Insertion and skew script, flat, on the final extraction; flat
+       timing script. State: open, no run yet.
+   * - 18
+     - Chains mix lane, ``fclk`` and ``rclk`` flops and are headed by the
+       top's falling-edge flops. 20 chains end on ``fclk`` or ``rclk`` flops
+       whose ``scan_out`` is timed on the lane clock (``crossings``), 40
+       partition scan inputs are fed from the top's chain heads instead of
+       their ports as in the RTL (``equiv``, ``rtl``), and scan is the
+       largest hold-buffer class at 5.93% (run 12).
+     - S
+     - One clock domain per chain. Each partition chain starts at its own
+       top port and ends on the top's rising-edge flops of its lane clock.
+       The top's falling-edge lane flops, the ``fclk`` flops and the ``rclk``
+       flops form chains 64 to 72 of their own, so ``scan_in`` and
+       ``scan_out`` are 73 bits wide (specification 6).
+     - Sign-off ``crossings``, ``equiv`` and ``rtl`` at the top; scan shift
+       simulation through every chain; floorplan check (chains at most
+       400); hold-buffer script, scan class. State: open, no run yet.
+
+4. Review of the Revision
+=========================
+
+The revision was reviewed once by reading, against the requirements and
+the first pass's figures, with concrete cases for ordinary operation, for
+limits and mode changes, and for the budgets. It found the two serious
+faults in the following table, which were fixed in the plan before the
+revision was built. The budgets of the bus legs, the ``nb_in`` hold at FF,
+the ``fclk`` tree, the SRAM register hold, the reset phase of ``hclk`` and
+the chain lengths were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 4 30 32
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - R1
+     - In shift mode the divider's gate passes no clock. Its test enable is
+       on ``scan_en`` and its enable is forced on by ``test_mode``, which is
+       1 by case analysis, and OpenSTA passes no edge through an ``ICGx1``
+       whose input is held at that constant. Every ``hclk`` register of
+       ``innov_var``, ``recip_pq`` and ``kalman_update`` is then unclocked in
+       shift sign-off, so no shift hold into, out of or within ``hclk`` is
+       checked, and the flow SDC, with both ports free, does not show it.
+     - S
+     - The divider's gate has its test enable tied low. The shift timing
+       report must show every ``hclk`` register clocked by ``sclk``, and
+       where it does not, the shift SDC defines ``sclk`` at the gate output
+       as a generated clock divided by one. The same report covers every
+       other clock gate (specification 6).
+     - The flat timing script's check that fails when any register has no
+       clock in either mode, seen to fail on its bad case
+       (``make flat-timing-bad``), and the partition's shift run; sign-off
+       hold in ``shift`` at FF at both levels. State: open, no run yet.
+   * - R2
+     - The clock ECO still balances on an estimate if it runs after global
+       route. With the partitions at 296 to 334 ps, every top lane
+       register must land between 234 and 396 ps, and the top's own spread
+       of up to 80 ps leaves about 41 ps each way for the error of the
+       estimate, which was 70 to 190 ps, and uneven, in the first pass.
+     - S
+     - The clock ECO runs after detailed route on extracted parasitics,
+       ECO routing reroutes the changed clock nets, and the design is
+       extracted again. The ECO runs once more if any top lane register
+       lies outside 234 to 396 ps. Hold repair follows it (specification 8).
+     - Insertion and skew script on the final extraction of the top,
+       within and across levels, at SS and FF. State: open, no run yet.

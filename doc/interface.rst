@@ -40,8 +40,9 @@ rp_rdata              32     out   north    rclk         output 4.0 ns; read dat
 scan_clk              1      in    north    --           scan clock in shift, 10 ns
 scan_en               1      in    north    sclk         scan shift enable
 test_mode             1      in    north    --           selects scan_clk at every clock root
-scan_in               64     in    north    sclk         chain inputs
-scan_out              64     out   north    sclk         chain outputs
+scan_in               73     in    north    sclk         chain inputs: 0-63 partition chains, 64-67 lane
+                                                         chains of the top, 68-71 fclk, 72 rclk
+scan_out              73     out   north    sclk         chain outputs, numbered as scan_in
 ====================  =====  ====  =======  ===========  =========================================
 
 2. Partition Ports

@@ -407,24 +407,49 @@ inputs.
 ==================
 
 Scan flip-flops replace every flip-flop except those of the reset
-synchronizers and the divider. Each chain holds at most 400 flip-flops,
-counted across levels. The partition has 16 chains (``scan_in[15:0]``,
-``scan_out[15:0]``), and the top has 64, each of which runs through one
-chain of one partition. Falling-edge flip-flops stand at the head of their
-chains, and a lockup latch (``DLLx1``) is placed where a chain changes clock
-tree or level. The scan ports stand in the RTL with their outputs tied low
-until the chains are stitched.
+synchronizers. Every chain holds the flip-flops of one clock domain only,
+at most 400 of them counted across levels. The domain of lane i holds the
+``lclk`` and ``hclk`` flip-flops of partition i and the top's flip-flops on
+``lclk<i>``. Falling-edge flip-flops stand at the head of their chains, and
+a lockup latch (``DLLx1``) is placed where a chain changes clock tree or
+level. Chains are ordered by placement within a domain. The second stage of
+a synchronizer follows its first stage directly, so that the first stage
+feeds no other flip-flop. The scan ports stand in the RTL with their
+outputs tied low until the chains are stitched.
 
-A top chain of lane i runs in the following order: the top's falling-edge
-flip-flops of that lane, the partition chain, the ``fclk`` and ``rclk``
-flip-flops nearest to partition i, and last the top's rising-edge
-flip-flops of the lane. Every chain therefore ends on its lane clock, on
-which ``scan_out`` is timed in functional mode. The second stage of a
-synchronizer follows its first stage directly, so that the first stage
-feeds no other flip-flop.
+The partition has 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), and
+the top has 73, listed in the following table with i the lane and j the
+partition chain.
+
+================  ========  ===========================================================
+Top chain         Clock     Flip-flops, in chain order
+================  ========  ===========================================================
+16 i + j          lclk<i>   chain j of partition i (its falling-edge flip-flops first),
+                            then a share of the top's rising-edge flip-flops of lane i
+64 + i            lclk<i>   the top's falling-edge flip-flops of lane i, then the last
+                            share of its rising-edge flip-flops
+68, 69            fclk      bus stage ``west_q``, 272 flip-flops each
+70, 71            fclk      bus stage ``east_q``, 272 flip-flops each
+72                rclk      the register port's flip-flops
+================  ========  ===========================================================
+
+Top chain k starts at ``scan_in[k]`` and ends at ``scan_out[k]``, so both
+ports are 73 bits wide. A partition chain is fed straight from its own top
+port, as in the RTL (``scan_in[16 i + j]`` drives ``u_lane<i>/scan_in[j]``),
+and ends on the top's rising-edge flip-flops of the same lane clock, behind
+a lockup latch. Every chain therefore ends on a flip-flop of the clock on
+which its ``scan_out`` is timed in functional mode. The top's rising-edge
+flip-flops of lane i are split in placement order into 17 shares, one
+for each partition chain and the last for chain 64 + i.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with
-the test enable on ``scan_en``.
+the test enable on ``scan_en``. The one exception is the gate of
+``clock_div2``, whose test enable is tied low. Its enable is forced on by
+``test_mode``, and OpenSTA can stop a clock at a gate whose enable inputs
+are held constant, so the shift timing report must show every ``hclk`` register
+clocked by ``sclk``. Where it does not, the shift SDC defines ``sclk`` at the
+gate output as a generated clock divided by one. The same report covers
+the registers behind every other clock gate.
 
 7. Floorplan
 ============
@@ -461,13 +486,47 @@ that drives each partition's ``lclk`` pin. Above each partition lies a
 band about 56 um high that holds the lane's two SRAMs side by side and the
 top's logic of the lane. The SRAMs keep orientation R0 or MY, because their
 pins are M4 shapes on one side edge, and face the lane logic. The register
-port and the ``rclk`` side of the synchronizers sit at the north middle. The
-``nb_in`` flip-flops form a column at the west edge and the ``nb_out``
-flip-flops a column at the east edge, each held to the outer 9 um of its
-column by a fence. The 544 bus wires cross the band on M6 over the SRAMs,
-which block M1 to M4, and on M4 and M6 in a corridor about 14 um high above
-the monitor SRAMs. The corridor carries no M6 power straps. Signals route
-on M2 to M7.
+port and the ``rclk`` side of the synchronizers sit at the north middle.
+Signals route on M2 to M7.
+
+The neighbor's bus passes ``nb_in`` through two stages of 544 flip-flops in
+``nb_pipe``, first ``west_q`` and then ``east_q``, to ``nb_out``, so its
+latency stays at exactly two ``fclk`` cycles. Each stage is a fenced group
+in the band at about one third and two thirds of the die width (about
+x = 233 um and x = 466 um on the 698.98 um die), in the lane logic of
+lanes 1 and 2, placed where the wires of its two legs meet. The bus
+therefore runs in three legs of about 233 um: from the ``nb_in`` pins on
+the west edge to ``west_q``, from ``west_q`` to ``east_q``, and from
+``east_q`` to the ``nb_out`` pins on the east edge. The legs stay in the
+band, because over the partitions, which route on M2 to M6, only M7 is
+free. They cross the band on M6 over the SRAMs, which block M1 to M4, and on
+M4 and M6 in a corridor about 14 um high above the monitor SRAMs. The
+corridor carries no M6 power straps.
+
+The budget of each leg at SS is derived in the following table. Port
+budgets count from the mean ``fclk`` arrival at the stage groups, so the
+tree's insertion does not enter the port legs. The flip-flop figures are
+those of ``SDFHx1_ASAP7_75t_R`` in the kit's RVT SS library at a clock slew
+of 40 ps, a load of 1.4 to 2.9 fF and a data slew of 40 to 80 ps: clock to
+output about 100 ps, setup about 35 ps.
+
+=================  ========  ===========================================  ========  =========
+Leg                Length    Budget at SS                                 Budget    Repeated
+                                                                                    wire
+=================  ========  ===========================================  ========  =========
+nb_in to west_q    233 um    1,000 - 450 (port) - 30 (uncertainty)        485 ps    300 ps
+                             - 35 (setup)
+west_q to east_q   233 um    1,000 - 30 - 100 (clock to output)           835 ps    300 ps
+                             - 35
+east_q to nb_out   233 um    1,000 - 450 - 30 - 100                       420 ps    300 ps
+=================  ========  ===========================================  ========  =========
+
+The repeated wire is scaled from the first pass, in which the 680 um
+crossing from the west edge column to the east took about 870 ps of
+repeaters at SS, or about 1.28 ps/um. Each leg is repeated by buffers of
+the ``BUFx4`` class about every 40 to 60 um, placed in the band between the
+SRAMs and in the channels. The tightest leg, ``east_q`` to ``nb_out``, keeps
+about 120 ps, which must also cover the skew between the two groups.
 
 The top adds M5 straps over the SRAMs' M4 supply pins, M6 straps across
 the band outside the corridor, and M7 to M9 straps over the whole die. The
@@ -495,25 +554,41 @@ partition, from its lclk pin to its registers                 250 ps    320 ps
 flat, from the top port                                       350 ps    420 ps
 ============================================================  ========  ========
 
-The top's lane registers are built to the partition's flat mean arrival.
 Each lane clock mux is placed at its clock port, below the partition's
 ``lclk`` pin, and drives two buffers beside it: one for the partition pin,
 delayed to 95 ps from the port, and one towards the root of the top's tree.
-The ``rclk`` tree is delayed to the mean of the lanes' arrivals. The
-``fclk`` tree, which spans the die between the two bus columns, arrives
-later than the others, so the partition pins take nearly all of their
-100 ps share to bring the mean arrival of ``sclk`` in shift mode nearer to
-the bus columns.
+The ``rclk`` tree is delayed to the mean of the lanes' arrivals. The ``fclk``
+port is at the north middle, and its tree reaches only the two bus stage
+groups, about 117 um to either side of the port, at the same latency.
+
+The top's lane registers are brought to the partitions' flat mean arrival
+of their lane by a clock ECO on the routed design, because the tree
+builder's estimate before detailed route missed by 70 to 190 ps in the
+first pass. Their trees are built without padding. After detailed route
+and extraction, a script adds delay cells at the root of each top lane
+tree, so that the mean arrival of each lane domain's top registers equals
+the partitions' flat mean. ECO routing then reroutes the changed clock
+nets, and the design is extracted again. If any top lane register still
+lies outside 234 to 396 ps flat at SS, the ECO runs once more on the new
+extraction. Hold repair follows the clock ECO. A top register at t ps stays
+within 100 ps of every partition register at 296 to 334 ps flat (run
+12) only if 334 - 100 <= t <= 296 + 100, which gives the window. The
+window is recomputed from the partitions' figures whenever the partition
+is rebuilt.
 
 Hold is handled as follows for the four known risks.
 
-1. ``lclk`` to ``hclk``: the divider is clocked from the first ``lclk``
-   buffer, ahead of the tree, and the ``hclk`` tree is built to the mean
-   arrival of the ``lclk`` tree. The remaining skew is repaired on the
+1. ``lclk`` to ``hclk``: the divider's clock gate is fed from the first
+   ``lclk`` buffer, ahead of the tree, and the ``hclk`` tree is built to the
+   mean arrival of the ``lclk`` tree. The remaining skew is repaired on the
    crossing paths.
-2. The neighbor's bus: the ``fclk`` port is at the north middle, and its
-   tree reaches both edge columns at the same latency. Hold on ``nb_in`` is
-   repaired with delay cells counted in the port class.
+2. The neighbor's bus: the ``fclk`` tree reaches both stage groups at the
+   same latency. Hold on ``nb_in`` is met by the west leg's own wire of
+   about 233 um and its repeaters, with no delay cells at the edge. The
+   leg's delay at FF, estimated at roughly half of its 300 ps at SS, is
+   several times the hold requirement of ``west_q``: 8 ps of uncertainty,
+   a hold time under 10 ps at FF, and the group's clock up to half the
+   skew after the mean.
 3. SRAM pins: each SRAM's address, data and enables are registered next to
    it on the falling edge of the lane clock, so the SRAM clock may arrive up
    to 595 ps late without hold buffers, and setup keeps half a period plus
@@ -521,10 +596,15 @@ Hold is handled as follows for the four known risks.
    are registered separately, and the priority between them is applied
    after the registers. The ``gt_`` and ``mon_`` ports therefore reach a
    falling-edge register through one gate at most.
-4. Scan shift: a lockup latch (``DLLx1``) is placed where a chain changes
-   clock tree or level, and chains are ordered by placement within a
-   domain. The flow repairs against one SDC in which ``scan_en`` and
-   ``test_mode`` are free, so shift paths get hold repair.
+4. Scan shift: every chain stays in one domain, and a lockup latch
+   (``DLLx1``) is placed where a chain changes clock tree or level, so no
+   shift hop joins two trees without a latch. The flow repairs against one
+   SDC in which ``scan_en`` and ``test_mode`` are free, each functional
+   clock and ``sclk`` are exclusive behind their ``clock_mux``, and the scan
+   ports are constrained, so shift paths get hold repair. Sign-off's
+   ``func`` SDC holds both ports at 0. Its ``shift`` SDC holds only
+   ``test_mode`` at 1 and leaves ``scan_en`` free, because an ``ICGx1`` with
+   SE held at 1 passes no edge in OpenSTA.
 
 The hold-buffer area must stay under 8% of the standard-cell area at each
 level, reported by endpoint class (crossing, macro pin, scan, port). At most

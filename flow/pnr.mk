@@ -2,7 +2,7 @@
 # pnr.mk                  physical stages of both levels
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place cts route final gds views abstract bumps pictures FORCE
+.PHONY: floorplan place cts route final gds views views-cdr_lane views-cdr_quad abstract bumps pictures FORCE
 .PHONY: check-floorplan check-floorplan-bad check-sdc-bad
 
 PNR_DIR     := flow/pnr
@@ -107,7 +107,7 @@ build/$(1)/5_eco.odb: $(STAMPS)/$(1).eco
 	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=$$@)
 	cat build/$(1)/reports/eco_before_FF.rpt build/$(1)/reports/eco_before_SS.rpt
 
-build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v: $(STAMPS)/$(1).final
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: $(STAMPS)/$(1).final
 	$$(call run_stage,$(1),final,SS)
 	cat build/$(1)/reports/final_summary_SS.rpt
 
@@ -132,43 +132,78 @@ $(eval $(call level_rules,cdr_lane))
 $(eval $(call level_rules,cdr_quad))
 
 # ======================================================================
-# Hand-off views of the partition
+# Hand-off views of both levels
 # ======================================================================
 
-# The timing views are written from the flow SDC without its driving
-# cells, one corner a session, from the final layout and its parasitics.
-build/cdr_lane/abstract.sdc: constraints/cdr_lane.sdc
-	grep -v '^ *set_driving_cell' $< > $@
+# Each level's views lie in build/LEVEL/views. The target abstract builds
+# the partition's views that the top's stages and flat timing read, and
+# views builds every view of both levels.
+view_files = $(addprefix build/$(1)/views/$(1),.lef .v .gds .sdc .func.sdc .shift.sdc _hold_buffers.rpt \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
-$(LANE_LEF): build/cdr_lane/6_final.odb $(PNR_DIR)/abstract_lef.tcl
-	mkdir -p $(LANE_VIEWS)
-	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(FLOW_THREADS) VIEWS_DIR=$(LANE_VIEWS) \
-	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lef.tcl > build/cdr_lane/logs/abstract_lef.log 2>&1
-
-$(LANE_VIEWS)/cdr_lane_%.lib: build/cdr_lane/6_final.odb build/cdr_lane/abstract.sdc $(PNR_DIR)/abstract_lib.tcl
-	mkdir -p $(LANE_VIEWS)
-	DESIGN=cdr_lane BUILD_DIR=build/cdr_lane THREADS=$(FLOW_THREADS) CORNER=$* SDC=build/cdr_lane/abstract.sdc VIEWS_DIR=$(LANE_VIEWS) \
-	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lib.tcl > build/cdr_lane/logs/abstract_$*.log 2>&1 \
-	  || { tail -n 30 build/cdr_lane/logs/abstract_$*.log; exit 1; }
-
-# Netlist, parasitics and mode constraints go with the views, for flat
-# timing at the top.
 LANE_HANDOFF := $(LANE_VIEWS)/cdr_lane.v $(foreach corner,$(CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).spef) \
                 $(LANE_VIEWS)/cdr_lane.sdc $(LANE_VIEWS)/cdr_lane.func.sdc $(LANE_VIEWS)/cdr_lane.shift.sdc
 
-$(LANE_VIEWS)/cdr_lane.v: build/cdr_lane/6_final.v
-	mkdir -p $(LANE_VIEWS)
-	cp $< $@
+define view_rules
+build/$(1)/abstract.sdc: constraints/$(1).sdc
+	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(LANE_VIEWS)/cdr_lane_%.spef: build/cdr_lane/6_final.odb
-	mkdir -p $(LANE_VIEWS)
-	cp build/cdr_lane/6_final_$*.spef $@
+build/$(1)/views/$(1).lef: build/$(1)/6_final.odb $(PNR_DIR)/abstract_lef.tcl
+	mkdir -p build/$(1)/views build/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=build/$(1) THREADS=$(FLOW_THREADS) VIEWS_DIR=build/$(1)/views \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lef.tcl > build/$(1)/logs/abstract_lef.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/abstract_lef.log; exit 1; }
 
-$(LANE_VIEWS)/cdr_lane%sdc: constraints/cdr_lane%sdc
-	mkdir -p $(LANE_VIEWS)
-	cp $< $@
+# The timing views are written from the flow SDC without its driving
+# cells, one corner a session, from the final layout and its parasitics.
+# The top reads the partition's views of the same corner.
+build/$(1)/views/$(1)_%.lib: build/$(1)/6_final.odb build/$(1)/abstract.sdc $(call pnr,abstract_lib.tcl level_views.tcl) \
+    $(if $(filter cdr_quad,$(1)),$(LANE_LEF) $(LANE_VIEWS)/cdr_lane_%.lib)
+	mkdir -p build/$(1)/views build/$(1)/logs
+	DESIGN=$(1) BUILD_DIR=build/$(1) THREADS=$(FLOW_THREADS) CORNER=$$* SDC=build/$(1)/abstract.sdc \
+	  VIEWS_DIR=build/$(1)/views LANE_VIEWS=$(LANE_VIEWS) \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/abstract_lib.tcl > build/$(1)/logs/abstract_$$*.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/abstract_$$*.log; exit 1; }
 
-views abstract: $(LANE_LEF) $(LANE_LIBS) $(LANE_HANDOFF)
+build/$(1)/views/$(1).v: build/$(1)/6_final.v
+	mkdir -p build/$(1)/views
+	cp $$< $$@
+
+build/$(1)/views/$(1)_%.spef: build/$(1)/6_final.odb
+	mkdir -p build/$(1)/views
+	cp build/$(1)/6_final_$$*.spef $$@
+
+build/$(1)/views/$(1).gds: build/$(1)/6_final.gds
+	mkdir -p build/$(1)/views
+	cp $$< $$@
+
+# A mode file sources the level's SDC from the checkout. Its copy holds
+# that file in place of the source line, so that it reads on its own.
+build/$(1)/views/$(1)%sdc: constraints/$(1)%sdc constraints/$(1).sdc
+	mkdir -p build/$(1)/views
+	sed -e '\|^source constraints/$(1).sdc|{r constraints/$(1).sdc' -e 'd;}' $$< > $$@
+	! grep -n '^source constraints/' $$@
+
+# The hold-buffer report goes with the views whatever its verdict, which
+# the hold-buffers check judges. A run that writes no verdict fails.
+build/$(1)/views/$(1)_hold_buffers.rpt: build/$(1)/6_final.odb constraints/$(1).sdc scripts/sta/hold_buffers.tcl \
+    $(if $(filter cdr_quad,$(1)),$(LANE_VIEWS)/cdr_lane_FF.lib)
+	mkdir -p build/$(1)/views build/$(1)/logs
+	rm -f $$@
+	CORNER=FF ODB=build/$(1)/6_final.odb SPEF=build/$(1)/6_final_FF.spef SDC=constraints/$(1).sdc \
+	  LANE_LIB=$(if $(filter cdr_quad,$(1)),$(LANE_VIEWS)/cdr_lane_FF.lib) REPORT=$$@ \
+	  openroad -no_init -no_splash -exit scripts/sta/hold_buffers.tcl > build/$(1)/logs/views_hold_buffers.log 2>&1 || true
+	grep -E '^HOLD BUFFERS $(1) (PASS|FAIL)$$$$' $$@ \
+	  || { tail -n 20 build/$(1)/logs/views_hold_buffers.log; exit 1; }
+
+views-$(1): $(call view_files,$(1))
+endef
+
+$(eval $(call view_rules,cdr_lane))
+$(eval $(call view_rules,cdr_quad))
+
+abstract: $(LANE_LEF) $(LANE_LIBS) $(LANE_HANDOFF)
+views: abstract views-cdr_lane views-cdr_quad
 
 build/cdr_lane/reports/scan_chains.rpt: build/cdr_lane/3_place.odb
 	test -f $@

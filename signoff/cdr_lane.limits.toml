@@ -41,3 +41,8 @@ max    = 20
 [[goal]]
 figure = "bench_update_interval_cycles"
 max    = 8
+
+# Outline at RTL freeze, sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 12432

@@ -153,3 +153,13 @@ names  = [
   "slc_err[278]", "slc_err[279]", "slc_err[280]", "slc_err[281]",
 ]
 reason = "the port carries 48 positions and the detectors use positions 0 to 23 and 47"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# Activity of the sustained part of the workload, every lane at full rate
+[power]
+workload = "test=workload"
+from_ns  = "sustained_start_ns"
+to_ns    = "sustained_end_ns"

@@ -99,3 +99,8 @@ max    = 20
 [[goal]]
 figure = "bench_update_interval_cycles"
 max    = 8
+
+# Outline at RTL freeze, four partitions at 54% utilization with their channels and band
+[[goal]]
+figure = "die_area_um2"
+max    = 102289

@@ -90,3 +90,13 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from   = ["u_bridge*/rdata*"]
 reason = "loaded before the acknowledge rises and held until the request falls"
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# Activity of the sustained part of the workload, every lane at full rate
+[power]
+workload = "test=workload"
+from_ns  = "sustained_start_ns"
+to_ns    = "sustained_end_ns"

@@ -86,8 +86,8 @@ module cdr_quad_tb;
   logic              scan_clk;
   logic              scan_en;
   logic              test_mode;
-  logic [63:0]       scan_in;
-  logic [63:0]       scan_out;
+  logic [72:0]       scan_in;
+  logic [72:0]       scan_out;
 
   cdr_quad dut (
     .lclk0       (lclk[0]),
@@ -326,6 +326,11 @@ module cdr_quad_tb;
   int          interval_max;
   int          interval_min;
   bit          measure_latency;
+
+  // Throughput of the sustained workload
+  longint      measured_words  [LANES];
+  longint      measured_cycles [LANES];
+  int          checked_windows [LANES];
 
   function automatic int window_of(int l, longint e);
     if (in_reset[l] || e < k0[l] + 8)
@@ -620,6 +625,8 @@ module cdr_quad_tb;
       end
     end
 
+    if (measure_latency && obs_valid[l][(w + 2) % OBS_RING])
+      checked_windows[l]++;
     if (obs_valid[l][(w + 2) % OBS_RING] && kept.size() == 0) begin
       fail($sformatf("lane %0d window %0d: afe pi/bl/tap = %02h/%02h/%02h, expected %02h/%02h/%02h (%0d hypotheses)",
                      l, w, obs[l][(w + 2) % OBS_RING][7:0], obs[l][(w + 2) % OBS_RING][15:8],
@@ -803,6 +810,8 @@ module cdr_quad_tb;
       word_sums(driven_dec[l], driven_err[l], prev_d[l], prev_e[l], t_sum, a_sum, b_sum, d_last, e_last);
       prev_d[l] = d_last;
       prev_e[l] = e_last;
+      if (e >= k0[l] + 8 && measure_latency)
+        measured_words[l]++;
       if (e >= k0[l] + 8) begin
         acc_p[l] += t_sum;
         acc_t[l] += a_sum;
@@ -811,6 +820,8 @@ module cdr_quad_tb;
     end
 
     if (e >= k0[l] + 8) begin
+      if (measure_latency)
+        measured_cycles[l]++;
       w     = int'((e - k0[l] - 8) / 8);
       phase = int'((e - k0[l] - 8) % 8);
       if (phase == 0)
@@ -871,9 +882,13 @@ module cdr_quad_tb;
   // One process serves the four lanes, so the tick code is built once
   logic [LANES-1:0] lclk_last = '0;
 
+  // A lane that starts from a random state is judged only from its first
+  // reset, which its agent applies.
+  bit          agent_on [LANES];
+
   always @(lclk) begin
     for (int l = 0; l < LANES; l++)
-      if (started && lclk_last[l] && !lclk[l])
+      if (started && agent_on[l] && lclk_last[l] && !lclk[l])
         lane_tick(l);
     lclk_last = lclk;
   end
@@ -927,6 +942,7 @@ module cdr_quad_tb;
   bit          host_acked;
   bit          host_reset_seen;
   bit          clock_follows_access;
+  bit          request_now;
 
   function automatic logic [31:0] reset_value(logic [9:0] addr);
     case (addr) inside
@@ -975,9 +991,15 @@ module cdr_quad_tb;
   endfunction
 
   // Reset seen by the lane agent while an access may be open
+  // A read that the lane acknowledged before the reset returns the value
+  // from before it.
+  logic [31:0] host_value_before;
+
   function automatic void lane_reset_seen(int l);
-    if (host_busy && host_lane == l)
-      host_reset_seen = 1'b1;
+    if (host_busy && host_lane == l) begin
+      host_reset_seen   = 1'b1;
+      host_value_before = reg_copy[l][host_addr[6:0]];
+    end
   endfunction
 
   // After a lane reset the lane performs an access still requested, so a
@@ -1022,8 +1044,12 @@ module cdr_quad_tb;
     host_reset_seen = 1'b0;
     host_event      = -1;
 
-    // Host inputs change on the falling edge of rclk
-    @(negedge rclk);
+    // Host inputs change on the falling edge of rclk, or at once for an
+    // access that must meet the first edge after a reset.
+    if (request_now)
+      request_now = 1'b0;
+    else
+      @(negedge rclk);
     rp_req   = 1'b1;
     rp_we    = we;
     rp_addr  = {2'(l), addr};
@@ -1138,7 +1164,7 @@ module cdr_quad_tb;
       [10'h000:10'h07F]: begin
         want = read_view(addr, reg_copy[l][addr]);
         if (value != want && !(reg_alt_ok[l][addr] && value == read_view(addr, reg_alt[l][addr])) &&
-            !(reset_seen && value == reset_value(addr)))
+            !(reset_seen && (value == reset_value(addr) || value == read_view(addr, host_value_before))))
           fail($sformatf("lane %0d register %03h read %08h, expected %08h", l, addr, value, want));
         if (reg_alt_ok[l][addr] || reset_seen) begin
           reg_copy[l][addr]   = value;
@@ -1603,24 +1629,73 @@ module cdr_quad_tb;
 
   task automatic test_workload();
     logic [31:0] value;
+    real         start_ns;
+    real         end_ns;
+    real         symbols_per_cycle;
+    real         lane_symbols;
+    real         quad_symbols;
+    real         symbols_per_update;
+    longint      windows;
+    longint      words;
+    int          checked;
+
     for (int l = 0; l < LANES; l++)
       prepare_lane(l, 3, 40000, 65535);
     for (int l = 0; l < LANES; l++)
       set_traffic(l, T_STRONG, 18 + 3 * l, 1);
+
+    // Sustained traffic: every lane takes a valid word on every cycle
+    wait_all_windows(1);
     measure_latency = 1'b1;
+    start_ns = $realtime;
     wait_all_windows(12);
     for (int l = 0; l < LANES; l++)
       read_model_registers(l);
     capture_and_check(1, 2, 0, 10, 1'b0, 1'b0);
     wait_all_windows(20);
+    end_ns = $realtime;
     measure_latency = 1'b0;
     drain(6);
+
+    // Throughput of each lane over its own measured windows
+    symbols_per_cycle  = 1.0e9;
+    quad_symbols       = 0.0;
+    checked            = 0;
+    for (int l = 0; l < LANES; l++) begin
+      windows = measured_cycles[l] / 8;
+      words   = measured_words[l];
+      lane_symbols = measured_cycles[l] > 0 ? 48.0 * real'(words) / real'(measured_cycles[l]) : 0.0;
+      quad_symbols += lane_symbols;
+      if (lane_symbols < symbols_per_cycle)
+        symbols_per_cycle = lane_symbols;
+      checked += checked_windows[l];
+      if (windows < 24 || checked_windows[l] < 24)
+        fail($sformatf("lane %0d: %0d windows measured and %0d checked in the workload", l, windows, checked_windows[l]));
+      $display("lane %0d: %0d words in %0d cycles (%0d windows), %0d updates checked against the model",
+               l, words, measured_cycles[l], windows, checked_windows[l]);
+    end
+
     if (latency_windows < 200)
       fail($sformatf("loop latency measured on %0d windows only", latency_windows));
+    symbols_per_update = symbols_per_cycle * real'(interval_max);
     $display("FIGURE loop_latency_cycles %0d", latency_max);
     $display("FIGURE update_interval_cycles %0d", interval_max);
+    $display("FIGURE symbols_per_cycle %0.2f", symbols_per_cycle);
+    $display("FIGURE quad_symbols_per_cycle %0.2f", quad_symbols);
+    $display("FIGURE lane_rate_gbd %0.3f", symbols_per_cycle / lclk_ns);
+    $display("FIGURE symbols_per_update %0.1f", symbols_per_update);
+    $display("FIGURE windows_checked %0d", checked);
+    $display("FIGURE sustained_start_ns %0.0f", start_ns);
+    $display("FIGURE sustained_end_ns %0.0f", end_ns);
     $display("loop latency %0d to %0d cycles over %0d windows, update interval %0d to %0d cycles",
              latency_min, latency_max, latency_windows, interval_min, interval_max);
+
+    // Every lane takes 48 symbols a cycle and updates once a window of
+    // 8 cycles (384 symbols), the full line rate of the slicer port.
+    if (symbols_per_cycle < 48.0)
+      fail($sformatf("sustained workload took %0.2f symbols per cycle, expected 48", symbols_per_cycle));
+    if (symbols_per_update > 384.5 || symbols_per_update < 383.5)
+      fail($sformatf("sustained workload took %0.1f symbols per update, expected 384", symbols_per_update));
     if (latency_max > 20)
       fail($sformatf("loop latency %0d cycles, bound 20", latency_max));
     if (interval_max != 8 || interval_min != 8)
@@ -2128,6 +2203,358 @@ module cdr_quad_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // Resets at their minimum lengths from a random start
+  // --------------------------------------------------------------------
+
+  // Random words on every lane that its agent has not taken over
+  task automatic random_words();
+    forever begin
+      @(negedge lclk[0] or negedge lclk[1] or negedge lclk[2] or negedge lclk[3]);
+      for (int l = 0; l < LANES; l++) begin
+        if (!agent_on[l]) begin
+          for (int b = 0; b < 3; b++)
+            slc_dec[l][32*b +: 32] = $urandom;
+          for (int b = 0; b < 9; b++)
+            slc_err[l][32*b +: 32] = $urandom;
+          slc_vld[l] = 1'($urandom);
+        end
+      end
+    end
+  endtask
+
+  // The run starts with every flip-flop and memory random, every reset
+  // released and every clock running. reg_rst_n and fab_rst_n are then
+  // asserted for exactly 4 rclk cycles, and each lane reset for exactly 4
+  // lclk cycles, released once reg_rst_n has been asserted for 4 cycles.
+  realtime     power_on_request [LANES];
+
+  always @(posedge lclk[0] or posedge lclk[1] or posedge lclk[2] or posedge lclk[3])
+    for (int l = 0; l < LANES; l++)
+      if (!agent_on[l] && started && $realtime >= power_on_request[l]) begin
+        rst_request[l] = 4;
+        agent_on[l]    = 1'b1;
+      end
+
+  task automatic power_on_minimum();
+    logic [31:0] value;
+    realtime     asserted;
+
+    for (int l = 0; l < LANES; l++) begin
+      agent_on[l]         = 1'b0;
+      lane_rst_n[l]       = 1'b1;
+      rst_hold[l]         = 0;
+      power_on_request[l] = 1.0e12;
+    end
+    reg_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    fork
+      random_words();
+    join_none
+    repeat (urand(2, 6)) @(posedge rclk);
+
+    // All resets together
+    @(negedge rclk);
+    asserted  = $realtime;
+    for (int l = 0; l < LANES; l++)
+      power_on_request[l] = asserted + 4.0 * RCLK_NS - 4.0 * lclk_ns + real'(urand(0, 6)) * lclk_ns;
+    started   = 1'b1;
+    reg_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    fork
+      begin
+        @(posedge fclk);
+        #(FCLK_NS * 0.9);
+        fab_rst_n = 1'b1;
+      end
+    join_none
+    repeat (4) @(negedge rclk);
+
+    // An access on the first rclk edge after reg_rst_n ends
+    reg_rst_n   = 1'b1;
+    request_now = 1'b1;
+    reg_read(urand(0, LANES - 1), A_CTRL, value);
+    for (int l = 0; l < LANES; l++) begin
+      wait (agent_on[l]);
+      wait_lane_running(l);
+      if (k0[l] - 1 - reset_edge[l] != 4)
+        fail($sformatf("lane %0d power-on reset held %0d cycles, expected 4", l, k0[l] - 1 - reset_edge[l]));
+    end
+  endtask
+
+  // A lane reset of exactly 4 cycles whose release meets a register
+  // access raised on the same edge
+  task automatic lane_reset_then_access(int l, logic [9:0] addr);
+    logic [31:0] value;
+    lane_reset(l, 4);
+    request_now = 1'b1;
+    reg_read(l, addr, value);
+  endtask
+
+  task automatic reg_reset_minimum();
+    @(negedge rclk);
+    reg_rst_n = 1'b0;
+    repeat (4) @(negedge rclk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_minreset();
+    logic [31:0] value;
+    logic [31:0] data;
+    int          target;
+
+    // Random register contents and traffic on every lane
+    for (int l = 0; l < LANES; l++)
+      prepare_lane(l, 7, 10000, 65535);
+    for (int l = 0; l < LANES; l++) begin
+      set_traffic(l, T_STRONG, urand(10, 28), urand(1, 4));
+      reg_write(l, A_VINIT + 10'(urand(0, 2)), 32'(urand(1, 23'h7FFFFF)));
+      reg_write(l, A_MON_CTRL, 32'h2);
+    end
+    wait_all_windows(4);
+
+    // Each lane alone, mid-traffic, with an access at the release
+    for (int l = 0; l < LANES; l++) begin
+      repeat (urand(0, 15)) @(negedge lclk[l]);
+      lane_reset_then_access(l, l % 2 ? A_VINIT + 10'(l % 3) : A_MCAP);
+      restore_schedule(l, 7);
+      wait_windows(l, 5);
+    end
+
+    // reg_rst_n alone in mid-traffic and in a write, then an access on its
+    // first edge
+    for (int trial = 0; trial < 4; trial++) begin
+      target = trial;
+      data   = 32'(urand(1, 23'h7FFFFF));
+      fork
+        reg_write(target, A_VINIT + 2, data);
+        begin
+          wait (rp_req);
+          repeat (trial * 2) @(posedge rclk);
+          reg_reset_minimum();
+          request_now = 1'b1;
+        end
+      join
+      while (!reg_rst_n)
+        @(posedge rclk);
+      reg_alt[target][A_VINIT + 2]    = data;
+      reg_alt_ok[target][A_VINIT + 2] = 1'b1;
+      if (!request_now)
+        fail("reg_rst_n pulse ended before the write");
+      reg_read(target, A_VINIT + 2, value);
+      if (value != data && value != reg_copy[target][A_VINIT + 2])
+        fail($sformatf("lane %0d VINIT_T = %08h after reg_rst_n during its write", target, value));
+      reg_copy[target][A_VINIT + 2] = value;
+    end
+
+    // fab_rst_n alone, released just ahead of an fclk edge
+    for (int trial = 0; trial < 3; trial++) begin
+      @(posedge fclk);
+      #(FCLK_NS * 0.3);
+      fab_rst_n = 1'b0;
+      repeat (urand(1, 4)) @(posedge fclk);
+      #(FCLK_NS * 0.95);
+      fab_rst_n = 1'b1;
+    end
+
+    // All resets together at their minimum lengths, asserted at one time
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_all_windows(urand(2, 4));
+      @(negedge rclk);
+      fab_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        rst_request[l] = 4;
+      fork
+        begin
+          repeat (4) @(negedge rclk);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          repeat (3) @(posedge fclk);
+          #(FCLK_NS * 0.95);
+          fab_rst_n = 1'b1;
+        end
+      join
+      request_now = 1'b1;
+      reg_read(trial, A_CTRL, value);
+      for (int l = 0; l < LANES; l++) begin
+        restore_schedule(l, 7);
+        reg_read(l, A_VINIT + 10'(l % 3), value);
+      end
+      wait_all_windows(4);
+      for (int l = 0; l < LANES; l++)
+        read_model_registers(l);
+    end
+    drain(6);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Resets in each cycle of a transfer between clocks
+  // --------------------------------------------------------------------
+
+  // Starts one access of the given kind and returns when it has ended
+  task automatic sweep_access(int l, int kind, logic [31:0] data);
+    logic [31:0] value;
+    case (kind)
+      0: reg_write(l, A_VINIT + 1, data);
+      1: reg_read(l, A_VINIT + 1, value);
+      2: reg_write(l, A_GAIN | 10'h0F1, data);
+      3: begin
+        reg_read(l, A_GAIN | 10'h0E0, value);
+        if (!host_aborted && gain_known[l][7'h70] && value !== gain_copy[l][7'h70][31:0])
+          fail($sformatf("lane %0d gain entry 0x70 low half read %08h across a lane reset, expected %08h",
+                         l, value, gain_copy[l][7'h70][31:0]));
+      end
+      default: begin
+        reg_read(l, A_MON | 10'h0A0, value);
+        if (!host_aborted && mon_known[l][8'h50] && value !== mon_copy[l][8'h50][31:0])
+          fail($sformatf("lane %0d monitor entry 0x50 low half read %08h across a lane reset, expected %08h",
+                         l, value, mon_copy[l][8'h50][31:0]));
+      end
+    endcase
+  endtask
+
+  // Checks what a reset left of the access
+  task automatic sweep_check(int l, int kind, logic [31:0] data, logic [31:0] low);
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [63:0] word;
+    case (kind)
+      0: reg_read(l, A_VINIT + 1, value);
+      2: begin
+        reg_read(l, A_GAIN | 10'h0F0, value);
+        reg_read(l, A_GAIN | 10'h0F1, high);
+        word = {high, value};
+        if (high != data && word != gain_copy[l][7'h78])
+          fail($sformatf("lane %0d gain entry 0x78 = %016h after a half-1 write across reset", l, word));
+        if (high == data && value != low && value != 0)
+          fail($sformatf("lane %0d gain entry 0x78 low half %08h after a half-1 write across reset", l, value));
+        gain_copy[l][7'h78]  = word;
+        gain_known[l][7'h78] = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_resetsweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    longint      first_edge;
+    int          span;
+    int          kind;
+    logic [31:0] low;
+    int          failures;
+
+    for (int l = 0; l < LANES; l++)
+      traffic_mode[l] = T_IDLE;
+    for (int l = 0; l < LANES; l++) begin
+      write_word(l, A_GAIN | 10'h0E0, {$urandom, $urandom});
+      write_word(l, A_MON | 10'h0A0, {$urandom, $urandom});
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      solo_lane(l);
+
+      // Length of one access in lane edges
+      fork
+        reg_read(l, A_VINIT + 1, value);
+        begin
+          wait (rp_req);
+          first_edge = edge_count[l];
+          wait (!rp_req);
+          wait (!rp_ack);
+          span = int'(edge_count[l] - first_edge) + 2;
+        end
+      join
+      if (l == 0)
+        $display("resetsweep: an access spans %0d lane edges", span);
+
+      // A 4-cycle lane reset asserted at each lane edge of the access
+      for (int offset = 0; offset <= span; offset++) begin
+        kind = (offset + l) % 5;
+        data = 32'(urand(1, 23'h7FFFFF));
+        low  = $urandom;
+        failures = fail_count;
+        if (kind == 2)
+          reg_write(l, A_GAIN | 10'h0F0, low);
+        fork
+          sweep_access(l, kind, data);
+          begin
+            wait (rp_req);
+            repeat (offset) @(posedge lclk[l]);
+            rst_request[l] = 4;
+          end
+        join
+        while (rst_request[l] > 0 || in_reset[l] || !lane_rst_n[l])
+          @(negedge lclk[l]);
+        sweep_check(l, kind, data, low);
+        if (fail_count != failures)
+          $display("resetsweep: lane %0d access kind %0d, reset at offset %0d", l, kind, offset);
+      end
+
+      // A 4-cycle reg_rst_n asserted at each rclk edge of the access
+      for (int offset = 0; offset < 10; offset++) begin
+        kind = (offset + l) % 5;
+        data = 32'(urand(1, 23'h7FFFFF));
+        low  = $urandom;
+        failures = fail_count;
+        if (kind == 2)
+          reg_write(l, A_GAIN | 10'h0F0, low);
+        fork
+          sweep_access(l, kind, data);
+          begin
+            wait (rp_req);
+            repeat (offset) @(posedge rclk);
+            reg_reset_minimum();
+          end
+        join
+        while (!reg_rst_n)
+          @(posedge rclk);
+        if (kind == 0) begin
+          reg_alt[l][A_VINIT + 1]    = data;
+          reg_alt_ok[l][A_VINIT + 1] = 1'b1;
+        end
+        if (kind == 2)
+          gain_known[l][7'h78] = 1'b0;
+        sweep_check(l, kind, data, low);
+        if (fail_count != failures)
+          $display("resetsweep: lane %0d access kind %0d, reset at offset %0d", l, kind, offset);
+      end
+    end
+    all_lanes_on();
+
+    // A 4-cycle lane reset at each phase of a monitor capture window; the
+    // capture registers reset with the lane and capture restarts when armed
+    for (int phase = 0; phase < 8; phase++) begin
+      int l;
+      l = phase % LANES;
+      if (phase < LANES) begin
+        prepare_lane(l, 7, 10000, 65535);
+        set_traffic(l, T_STRONG, 20, 2);
+      end
+      reg_write(l, A_MON_CTRL, 32'h2);
+      reg_write(l, A_MCAP, 32'h3);
+      mcap_copy[l] = 32'h3;
+      wait_windows(l, 2);
+      while (current_phase(l) != phase)
+        @(negedge lclk[l]);
+      rst_request[l] = 4;
+      @(negedge lclk[l]);
+      while (in_reset[l] || !lane_rst_n[l])
+        @(negedge lclk[l]);
+      restore_schedule(l, 7);
+      reg_read(l, A_MCAP, value);
+      if (value != 0)
+        fail($sformatf("lane %0d MCAP_CTRL %08h after a lane reset at phase %0d, expected 0", l, value, phase));
+      reg_read(l, A_MSTAT, value);
+      if (value != 0)
+        fail($sformatf("lane %0d MCAP_STATUS %08h after a lane reset at phase %0d, expected 0", l, value, phase));
+      capture_and_check(l, 2, 0, 4, 1'b0, 1'b0);
+    end
+    drain(6);
+  endtask
+
+  // --------------------------------------------------------------------
   // Random mix
   // --------------------------------------------------------------------
 
@@ -2278,6 +2705,7 @@ module cdr_quad_tb;
     host_acked           = 1'b0;
     host_reset_seen      = 1'b0;
     clock_follows_access = 1'b0;
+    request_now          = 1'b0;
 
     // Quiet inputs
     scan_clk  = 1'b0;
@@ -2316,6 +2744,10 @@ module cdr_quad_tb;
       bias_level[l]   = 0;
       last_afe[l]     = '0;
       change_count[l] = 0;
+      agent_on[l]     = 1'b1;
+      measured_words[l]  = 0;
+      measured_cycles[l] = 0;
+      checked_windows[l] = 0;
 
       // Lane state read before its first write
       last_window[l]   = -1;
@@ -2353,14 +2785,14 @@ module cdr_quad_tb;
     // Watchdog
     fork
       begin
-        #(80_000.0);
-        fail($sformatf("watchdog: test %s still running at 80 us", test_name));
+        #(test_name == "resetsweep" ? 200_000.0 : 80_000.0);
+        fail($sformatf("watchdog: test %s still running at %0t ps", test_name, $time));
         $display("BENCH FAIL watchdog");
         $finish;
       end
     join_none
 
-    if (test_name != "workload" && test_name != "resets")
+    if (test_name != "workload" && test_name != "resets" && test_name != "minreset")
       fork
         begin
           wait (nb_checked >= 300);
@@ -2369,18 +2801,24 @@ module cdr_quad_tb;
       join_none
 
     // Reset release
-    started = 1'b1;
-    repeat (5) @(posedge rclk);
-    @(negedge rclk);
-    reg_rst_n = 1'b1;
-    fab_rst_n = 1'b1;
-    for (int l = 0; l < LANES; l++)
-      wait_lane_running(l);
+    if (test_name == "minreset") begin
+      power_on_minimum();
+    end else begin
+      started = 1'b1;
+      repeat (5) @(posedge rclk);
+      @(negedge rclk);
+      reg_rst_n = 1'b1;
+      fab_rst_n = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        wait_lane_running(l);
+    end
 
     case (test_name)
       "workload": test_workload();
       "vectors":  test_vectors();
       "resets":   test_resets();
+      "minreset": test_minreset();
+      "resetsweep": test_resetsweep();
       "collide":  test_collide();
       "floor":    test_floor();
       "saturate": test_saturate();

@@ -64,25 +64,163 @@ proc place_muxes_at_ports {block} {
     }
 }
 
-# The partition's registers sit 238 ps (SS) behind its lclk pin, by its
-# insertion script. Each partition pin is driven by a buffer of its own
-# beside the pin, straight from the clock mux, and the top's registers of
-# that lane are delayed by a chain of buffers after the root until their
-# mean arrival meets the partition's. fclk and rclk are delayed to the
-# mean of the four lanes, so that sclk reaches every register of the top
-# and the partitions at nearly one time in shift.
-#
-# The fclk registers stand about 400 ps from the port, well after the
-# lanes, so the partition pins are delayed to 95 ps, within their 100 ps
-# share, to bring the mean of sclk in shift nearer to the bus columns.
-set partition_insertion_ps 238.0
+# Each partition pin is driven by a buffer of its own beside the pin,
+# straight from the clock mux, and delayed to 95 ps, within its 100 ps
+# share. The top's register trees are built without padding: the clock
+# ECO after detailed route brings each lane's top registers to the
+# partition's mean on extracted parasitics, where the tree builder's
+# estimate had them 70 to 190 ps early.
 set partition_pin_ps       95.0
+
+# The tree builder hangs some registers near a root on a trunk net, two
+# levels above the leaves: in lane 0 eight u_bridge0/entry flops stood
+# 90 ps ahead of the rest, which shift hold then repaired hop by hop.
+# Each register on a net that also feeds clock buffers is moved to the
+# nearest leaf net of its own tree.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match *_mux/u_mux [$inst getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The tree builder's dummy loads (clkload*) drive no net.
+proc is_clock_buffer {inst} {
+    set output [$inst findITerm Y]
+    return [expr {[$inst findITerm A] ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+proc rehang_trunk_sinks {block} {
+    set trunk_sinks {}
+    set leaf_nets [dict create]
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        set source [clock_source $clock_pin]
+        if {$source eq ""} {
+            continue
+        }
+        set on_trunk 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
+                set on_trunk 1
+            }
+        }
+        if {$on_trunk} {
+            lappend trunk_sinks [list $inst $source]
+        } else {
+            dict set leaf_nets $source [$net getName] $net
+        }
+    }
+    foreach item $trunk_sinks {
+        lassign $item inst source
+        if {![dict exists $leaf_nets $source]} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set best ""
+        set best_distance 0
+        dict for {name net} [dict get $leaf_nets $source] {
+            set driver [[$net getFirstOutput] getInst]
+            lassign [inst_center $driver] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $best
+    }
+    puts "Registers moved from trunk nets to leaf nets: [llength $trunk_sinks]"
+}
+
+# The partitions block M1 to M6, so the wire from a lane's root buffer
+# at the south port to its tree in the band went round through a
+# channel: 240 to 320 um of M4 and M5, 190 ps at SS on global routes,
+# where the tree builder had estimated a straight wire. Two repeaters
+# take that path in three legs, one at each end of the channel nearest
+# to the lane's tree.
+proc repeat_lane_roots {block} {
+    set core [$block getCoreArea]
+    set columns [list [expr {[$core xMin] + 4000}] [expr {[$core xMax] - 4000}]]
+    set band_low 0
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set box [[$block findInst u_lane$lane] getBBox]
+        set band_low [expr {max($band_low, [$box yMax])}]
+        if {$lane < 3} {
+            set next [[$block findInst u_lane[expr {$lane + 1}]] getBBox]
+            lappend columns [expr {([$box xMax] + [$next xMin]) / 2}]
+        }
+    }
+    foreach {clock_pin mux_net} $::lane_clock_pins {
+        set partition [$clock_pin getInst]
+        set root_net ""
+        foreach iterm [$mux_net getITerms] {
+            if {[$iterm isInputSignal] && [string match clkroot_* [[$iterm getInst] getName]]} {
+                set root_net [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$root_net eq ""} {
+            stop_flow "no root buffer on [$mux_net getName]"
+        }
+        set box [$partition getBBox]
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        set channel [lindex $columns 0]
+        foreach x $columns {
+            if {abs($x - $center) < abs($channel - $center)} {
+                set channel $x
+            }
+        }
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set name clkrepeat_[$partition getName]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets [$root_net getName]] -load_pins $loads \
+            -location [list [expr {$channel / 1000.0}] [expr {($band_low + 1000) / 1000.0}]] \
+            -buffer_name ${name}_north -net_name ${name}_north_net
+        set north ""
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && [string match ${name}_north* [[$iterm getInst] getName]]} {
+                set north [get_pins [[$iterm getInst] getName]/A]
+            }
+        }
+        if {$north eq ""} {
+            stop_flow "${name}_north not found on [$root_net getName]"
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets [$root_net getName]] -load_pins $north \
+            -location [list [expr {$channel / 1000.0}] [expr {([$core yMin] + 1000) / 1000.0}]] \
+            -buffer_name ${name}_south -net_name ${name}_south_net
+        puts [format "%s root repeated through the channel at %.1f um" [$partition getName] [expr {$channel / 1000.0}]]
+    }
+}
 
 proc after_tree {block} {
     place_muxes_at_ports $block
     foreach {clock_pin mux_net} $::lane_clock_pins {
         drive_partition_pin $block $clock_pin $mux_net
     }
+    repeat_lane_roots $block
 
     # sclk is not defined during the build, so scan_clk, which runs from
     # the north middle to the six muxes, is buffered here as a data net.
@@ -91,6 +229,7 @@ proc after_tree {block} {
     estimate_parasitics -placement
     repair_design
     repair_clock_nets
+    rehang_trunk_sinks $block
     balance_scan_clock $block
 
     set_propagated_clock [all_clocks]
@@ -98,25 +237,6 @@ proc after_tree {block} {
     foreach {clock_pin mux_net} $::lane_clock_pins {
         delay_partition_pin $block $clock_pin lclk$lane
         incr lane
-    }
-
-    set targets {}
-    set lane 0
-    foreach {clock_pin mux_net} $::lane_clock_pins {
-        set root_net [root_net_of $mux_net]
-        set_propagated_clock [all_clocks]
-        estimate_parasitics -placement
-        set pin_arrival [pin_latency lclk$lane [$clock_pin getInst]]
-        set target [expr {$pin_arrival + $::partition_insertion_ps}]
-        lappend targets $target
-        delay_register_tree $block $root_net lclk$lane $target
-        incr lane
-    }
-
-    set shared_target [expr {[tcl::mathop::+ {*}$targets] / double([llength $targets])}]
-    foreach clock {fclk rclk} {
-        set mux_net [[[$block findInst u_${clock}_mux/u_mux] findITerm Y] getNet]
-        delay_register_tree $block [root_net_of $mux_net] $clock $shared_target
     }
 
     foreach clock_pin $::sram_clock_pins {
@@ -274,36 +394,4 @@ proc pin_latency {clock partition} {
         stop_flow "no latency of $name/lclk in the clock latency report of $clock"
     }
     return $arrival
-}
-
-proc delay_register_tree {block root_net clock target} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set start [mean_clock_arrival $clock]
-    set net $root_net
-    for {set stage 0} {$stage < 30} {incr stage} {
-        set mean [mean_clock_arrival $clock]
-        if {$mean >= $target - 10.0} {
-            break
-        }
-        set loads {}
-        set probe ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "cdr_lane"
-                && ![string match clkpin_* [[$iterm getInst] getName]]} {
-                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                set probe $iterm
-            }
-        }
-        if {$probe eq ""} {
-            stop_flow "no register tree load on [$net getName]"
-        }
-        set name clkdelay_${clock}_$stage
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
-            -buffer_name $name -net_name ${name}_net
-        set net [$probe getNet]
-        estimate_parasitics -placement
-    }
-    puts [format "%s: registers %.1f ps, then %.1f ps after %d delay buffers, target %.1f ps" \
-        $clock $start [mean_clock_arrival $clock] $stage $target]
 }

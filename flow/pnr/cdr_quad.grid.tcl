@@ -8,14 +8,35 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ======================================================================
-# Bus flop columns
+# Bus corridor kept free of M6 straps
 # ======================================================================
 
-# The nb_in flops are fenced to the west column and the nb_out flops to
-# the east column, next to their ports, with the inverters and buffers
-# that follow them. The detailed placer keeps every other cell out of a
-# fence, so each fence takes only the outer half of its column and the
-# port buffers find rows beside it.
+# The neighbor's bus crosses the band on M6 and on M4 in the corridor
+# above the monitor SRAMs. A temporary M6 blockage over the corridor,
+# across the whole die, makes pdngen cut its M6 straps there. It is
+# removed again after pdngen, so that the router may use those tracks.
+# Over the SRAMs the M6 straps stay: without them the SRAM supply ran
+# through M5 alone and dropped 38.7% at u_gain1/u_ram.
+set monitor_top ""
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {$cell eq "fakeram_256x64"} {
+        set box [$inst getBBox]
+        if {$monitor_top eq "" || [$box yMax] > $monitor_top} {
+            set monitor_top [$box yMax]
+        }
+    }
+}
+
+# ======================================================================
+# Bus stage groups
+# ======================================================================
+
+# The two stages of the bus stand at about one third and two thirds of
+# the die's width (bus_stage_fractions), so that no leg is much over
+# 280 um. Each stage's flops, with the inverters and buffers that follow
+# them, are fenced to a box in the band that reaches up through the
+# corridor, where the legs meet. Other cells may share the box.
 proc bus_cells {block pattern} {
     set cells {}
     foreach inst [$block getInsts] {
@@ -42,47 +63,30 @@ proc bus_cells {block pattern} {
     return [lsort -unique $cells]
 }
 
-set core  [$block getCoreArea]
-set fence [expr {round($edge_column_um * $dbu / 2)}]
-foreach {side x_low x_high pattern} [list \
-        west [$core xMin] [expr {[$core xMin] + $fence}] u_nb_pipe/west_q* \
-        east [expr {[$core xMax] - $fence}] [$core xMax] u_nb_pipe/east_q*] {
-    set region [odb::dbRegion_create $block nb_$side]
+set die        [$block getDieArea]
+set core       [$block getCoreArea]
+set group_half [expr {round($bus_group_width_um * $dbu / 2)}]
+set group_top  [expr {$monitor_top + round($corridor_height_um * $dbu)}]
+set group_low  [expr {$group_top - round($bus_group_height_um * $dbu)}]
+foreach {stage fraction pattern} [list west [lindex $bus_stage_fractions 0] u_nb_pipe/west_q* \
+                                        east [lindex $bus_stage_fractions 1] u_nb_pipe/east_q*] {
+    set center [expr {round([$die xMin] + $fraction * ([$die xMax] - [$die xMin]))}]
+    set region [odb::dbRegion_create $block nb_$stage]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_low [$core yMin] $x_high [$core yMax]
-    set group [odb::dbGroup_create $region nb_$side]
+    odb::dbBox_create $region [expr {$center - $group_half}] $group_low [expr {$center + $group_half}] $group_top
+    set group [odb::dbGroup_create $region nb_$stage]
     set cells [bus_cells $block $pattern]
     foreach inst $cells {
         $group addInst $inst
     }
     set flops [llength [lmap inst $cells {expr {[$inst findITerm SI] ne "NULL" ? 1 : [continue]}}]]
-    puts "Bus cells fenced to the $side column: [llength $cells], $flops of them flops"
+    puts [format "Bus stage %s at %.1f um: %d cells, %d of them flops" $stage [expr {double($center) / $dbu}] \
+        [llength $cells] $flops]
     if {$flops != 544} {
         stop_flow "$flops bus flops match $pattern, 544 expected"
     }
 }
 
-# ======================================================================
-# Bus corridor kept free of M6 straps
-# ======================================================================
-
-# The neighbor's bus crosses the band on M6 and on M4 in the corridor
-# above the monitor SRAMs. A temporary M6 blockage over the corridor,
-# across the whole die, makes pdngen cut its M6 straps there. It is
-# removed again after pdngen, so that the router may use those tracks.
-# Over the SRAMs the M6 straps stay: without them the SRAM supply ran
-# through M5 alone and dropped 38.7% at u_gain1/u_ram.
-set monitor_top ""
-foreach inst [$block getInsts] {
-    set cell [[$inst getMaster] getName]
-    if {$cell eq "fakeram_256x64"} {
-        set box [$inst getBBox]
-        if {$monitor_top eq "" || [$box yMax] > $monitor_top} {
-            set monitor_top [$box yMax]
-        }
-    }
-}
-set die         [$block getDieArea]
 set bus_bottom  $monitor_top
 set bus_top     [expr {$monitor_top + round($corridor_height_um * $dbu)}]
 set bus_keepout [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
@@ -103,11 +107,13 @@ puts [format "M6 strap offset         %10.3f um" $m6_offset]
 # ======================================================================
 
 # M5 straps run the full height of the band and over the SRAMs, where
-# they tie the SRAMs' M4 pins up to the M6 straps.
+# they tie the SRAMs' M4 pins up to the M6 straps. Their pitch is half
+# the lane's: at 5.4 um a gain SRAM, with half the M4 pins of a monitor
+# SRAM and the same 4 mW, dropped 2.42% against the monitor's 1.4%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7   -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8  -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0

@@ -1,20 +1,23 @@
 # ----------------------------------------------------------------------
-# cdr_quad.scan.tcl       top scan chains through the partitions
+# cdr_quad.scan.tcl       top scan chains, one clock domain each
 # ----------------------------------------------------------------------
 
 # The RTL wires top scan_in[16 * i + j] straight to partition i's
-# scan_in[j]. Stitching moves the partition input behind the top's
-# falling-edge flops of that lane, so they head the chain. After the
-# partition's scan_out[j] come the fclk and rclk flops, and last the
-# top's rising-edge flops of the lane, so that every chain ends on its
-# lane clock, as scan_out is timed in functional mode.
+# scan_in[j], and stitching leaves that as it is. After the partition's
+# scan_out[j] come a share of the top's rising-edge flops of lane i. The
+# top's falling-edge flops of lane i head chain 64 + i, followed by the
+# rest of the lane's rising-edge flops. Each stage group of the bus gives
+# two fclk chains (68 to 71), and the rclk flops one (72). Every chain
+# thus holds one functional clock, and every chain but the fclk and rclk
+# ones ends on its lane clock, as scan_out is timed in functional mode.
 
 source $script_dir/scan_procs.tcl
 
 set dbu          [$block getDefUnits]
 set band_height  [expr {5 * $dbu}]
 set lanes        4
-set lane_chains  [expr {$scan_chains / $lanes}]
+set lane_master  [[ord::get_db] findMaster cdr_lane]
+set lane_chains  [llength [lmap mterm [$lane_master getMTerms] {expr {[string match scan_in* [$mterm getName]] ? 1 : [continue]}}]]
 
 # ======================================================================
 # Partition chain lengths
@@ -119,20 +122,6 @@ foreach inst [$block getInsts] {
     dict lappend domains [flop_domain $inst] $inst
 }
 
-proc edge_order {insts band_height} {
-    set falling {}
-    set rising {}
-    foreach inst $insts {
-        if {[string match SDFL* [[$inst getMaster] getName]]} {
-            lappend falling $inst
-        } else {
-            lappend rising $inst
-        }
-    }
-    return [pair_sync_stages [concat [serpentine $falling $band_height] [serpentine $rising $band_height]] \
-                $::first_stages]
-}
-
 # Splits an ordered list into count runs of nearly equal length. A run
 # never ends between the two stages of a synchronizer.
 proc split_even {items count} {
@@ -155,54 +144,97 @@ proc split_even {items count} {
 # Flops per chain
 # ======================================================================
 
-for {set c 0} {$c < $scan_chains} {incr c} {
-    set top_flops($c) {}
+set lane_chain_count   [expr {$lane_chains * $lanes}]
+set falling_chain_base $lane_chain_count
+set fclk_chain_base    [expr {$falling_chain_base + $lanes}]
+set fclk_chains_per_group 2
+set rclk_chain         [expr {$fclk_chain_base + 2 * $fclk_chains_per_group}]
+if {$rclk_chain != $scan_chains - 1} {
+    stop_flow "$scan_chains scan chains set, [expr {$rclk_chain + 1}] needed by the chain plan"
 }
 
-set lane_domains {}
+proc split_edges {insts} {
+    set falling {}
+    set rising {}
+    foreach inst $insts {
+        if {[string match SDFL* [[$inst getMaster] getName]]} {
+            lappend falling $inst
+        } else {
+            lappend rising $inst
+        }
+    }
+    return [list $falling $rising]
+}
+
+proc mean_x {insts} {
+    if {[llength $insts] == 0} {
+        return 0
+    }
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [lindex [inst_center $inst] 0]}]
+    }
+    return [expr {$sum / [llength $insts]}]
+}
+
+for {set c 0} {$c < $scan_chains} {incr c} {
+    set chain_flops($c) {}
+}
+
+# Lane i: the rising-edge flops are split into 17 runs in placement
+# order. The runs go to the partition chains in order of their scan_out
+# pins from west to east, and the last run ends the falling-edge chain.
+set known_domains {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set domain lclk$lane
-    lappend lane_domains $domain
+    lappend known_domains $domain
     if {![dict exists $domains $domain]} {
-        continue
+        stop_flow "no top scan flops on $domain"
     }
-    set runs [split_even [edge_order [dict get $domains $domain] $band_height] $lane_chains]
+    lassign [split_edges [dict get $domains $domain]] falling rising
+    set rising  [pair_sync_stages [serpentine $rising $band_height] $first_stages]
+    set falling [pair_sync_stages [serpentine $falling $band_height] $first_stages]
+    set runs [split_even $rising [expr {$lane_chains + 1}]]
+
+    set partition [$block findInst u_lane$lane]
+    set pins {}
     for {set j 0} {$j < $lane_chains} {incr j} {
-        set top_flops([expr {$lane * $lane_chains + $j}]) [lindex $runs $j]
+        set box [[$partition findITerm "scan_out\[$j\]"] getBBox]
+        lappend pins [list $j [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
+    set keyed {}
+    foreach run [lrange $runs 0 end-1] {
+        lappend keyed [list [mean_x $run] $run]
+    }
+    foreach pin [lsort -integer -index 1 $pins] item [lsort -real -index 0 $keyed] {
+        set chain_flops([expr {$lane * $lane_chains + [lindex $pin 0]}]) [lindex $item 1]
+    }
+    set chain_flops([expr {$falling_chain_base + $lane}]) [concat $falling [lindex $runs end]]
 }
 
-# The fclk and rclk flops go to the chains of the nearest partition, so
-# that the bus columns join the outer lanes' chains and no hop crosses
-# the die.
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set box [[$block findInst u_lane$lane] getBBox]
-    set lane_center($lane) [expr {([$box xMin] + [$box xMax]) / 2}]
-    set nearest($lane) {}
+# The fclk flops of each bus stage group form two chains of their own.
+lappend known_domains fclk rclk
+set bus_flops [dict get $domains fclk]
+set group 0
+foreach pattern {u_nb_pipe/west_q* u_nb_pipe/east_q*} {
+    set members [lmap inst $bus_flops {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+    set runs [split_even [serpentine $members $band_height] $fclk_chains_per_group]
+    for {set k 0} {$k < $fclk_chains_per_group} {incr k} {
+        set chain_flops([expr {$fclk_chain_base + $group * $fclk_chains_per_group + $k}]) [lindex $runs $k]
+    }
+    incr group
 }
-foreach domain [lsort [dict keys $domains]] {
-    if {$domain in $lane_domains} {
-        continue
-    }
-    foreach inst [dict get $domains $domain] {
-        lassign [inst_center $inst] x y
-        set best 0
-        for {set lane 1} {$lane < $lanes} {incr lane} {
-            if {abs($x - $lane_center($lane)) < abs($x - $lane_center($best))} {
-                set best $lane
-            }
-        }
-        dict lappend nearest($best) $domain $inst
-    }
+set grouped [expr {[llength [concat {*}[lmap k [lsort [array names chain_flops]] {
+    expr {$k >= $fclk_chain_base && $k < $rclk_chain ? $chain_flops($k) : [continue]}}]]]}]
+if {$grouped != [llength $bus_flops]} {
+    stop_flow "$grouped of [llength $bus_flops] fclk flops fall in a bus stage group"
 }
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set shared {}
-    foreach domain [lsort [dict keys $nearest($lane)]] {
-        lappend shared {*}[edge_order [dict get $nearest($lane) $domain] $band_height]
-    }
-    set runs [split_even $shared $lane_chains]
-    for {set j 0} {$j < $lane_chains} {incr j} {
-        set shared_flops([expr {$lane * $lane_chains + $j}]) [lindex $runs $j]
+
+set chain_flops($rclk_chain) [pair_sync_stages [serpentine [dict get $domains rclk] $band_height] $first_stages]
+
+foreach domain [dict keys $domains] {
+    if {$domain ni $known_domains} {
+        stop_flow "scan flops on $domain have no chain: [llength [dict get $domains $domain]]"
     }
 }
 
@@ -231,49 +263,47 @@ set longest 0
 set lockup_count 0
 set tie_nets {}
 for {set c 0} {$c < $scan_chains} {incr c} {
-    set lane [expr {$c / $lane_chains}]
-    set j    [expr {$c % $lane_chains}]
-    # Falling-edge flops ahead of the partition, then the shared domains,
-    # then the lane's rising-edge flops
-    set partition [$block findInst u_lane$lane]
-    set head {}
-    set tail {}
-    foreach inst $top_flops($c) {
-        if {[string match SDFL* [[$inst getMaster] getName]]} {
-            lappend head $inst
-        } else {
-            lappend tail $inst
+    set chain $chain_flops($c)
+    if {[llength $chain] == 0} {
+        stop_flow "chain $c has no top flops"
+    }
+    if {[dict exists $first_stages [[lindex $chain end] getName]]} {
+        stop_flow "chain $c would end on the synchronizer stage [[lindex $chain end] getName]"
+    }
+    set chain_domains [lsort -unique [lmap inst $chain {flop_domain $inst}]]
+    if {[llength $chain_domains] != 1} {
+        stop_flow "chain $c holds flops of [join $chain_domains {, }]"
+    }
+
+    if {$c < $lane_chain_count} {
+        # Partition chain, then the top's flops
+        set lane [expr {$c / $lane_chains}]
+        set j    [expr {$c % $lane_chains}]
+        set partition [$block findInst u_lane$lane]
+        set tail_pin [$partition findITerm "scan_out\[$j\]"]
+        set source_net [$tail_pin getNet]
+        if {$source_net eq "NULL"} {
+            set source_net [odb::dbNet_create $block "u_lane${lane}_scan_out_$j"]
+            $tail_pin connect $source_net
         }
+        set previous_domain u_lane$lane
+        set previous_clock [[$partition findITerm lclk] getNet]
+        set partition_flops [dict get $lane_length $j]
+        set chain_domains [concat u_lane$lane $chain_domains]
+    } else {
+        set port [$block findBTerm "scan_in\[$c\]"]
+        set source_net [$port getNet]
+        if {$source_net eq "NULL"} {
+            set source_net [odb::dbNet_create $block "scan_in_$c"]
+            $port connect $source_net
+        }
+        set previous_domain [flop_domain [lindex $chain 0]]
+        set previous_clock ""
+        set partition_flops 0
     }
-    set rest [concat $shared_flops($c) $tail]
-    set chain [concat $head $rest]
-    if {[llength $rest] > 0 && [dict exists $first_stages [[lindex $rest end] getName]]} {
-        stop_flow "chain $c would end on the synchronizer stage [[lindex $rest end] getName]"
-    }
-    set head_pin [$partition findITerm "scan_in\[$j\]"]
-    set source_net [$head_pin getNet]
-    if {$source_net eq "NULL"} {
-        stop_flow "u_lane$lane/scan_in\[$j\] is not connected"
-    }
-    $head_pin disconnect
-    foreach inst $head {
-        [$inst findITerm SI] connect $source_net
-        set source_net [[$inst findITerm QN] getNet]
-    }
-    $head_pin connect $source_net
 
-    # Partition tail
-    set tail_pin [$partition findITerm "scan_out\[$j\]"]
-    set source_net [$tail_pin getNet]
-    if {$source_net eq "NULL"} {
-        set source_net [odb::dbNet_create $block "u_lane${lane}_scan_out_$j"]
-        $tail_pin connect $source_net
-    }
-    set previous_domain u_lane$lane
-    set previous_clock [[$partition findITerm lclk] getNet]
     set lockups 0
-
-    foreach inst $rest {
+    foreach inst $chain {
         set domain [flop_domain $inst]
         if {$domain ne $previous_domain} {
             set source_net [add_lockup $block $lockup_master "scan_lockup_${c}_$lockups" \
@@ -303,11 +333,9 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     $input_pin disconnect
     $input_pin connect $source_net
 
-    set partition_flops [dict get $lane_length $j]
     set total [expr {$partition_flops + [llength $chain]}]
-    set chain_domains [lsort -unique [lmap inst $chain {flop_domain $inst}]]
     puts $report [format "%-6d %9d %9d %7d %8d  %s" $c $partition_flops [llength $chain] $total $lockups \
-        [join [concat u_lane$lane $chain_domains] " "]]
+        [join $chain_domains " "]]
     set longest [expr {max($longest, $total)}]
     incr lockup_count $lockups
 }

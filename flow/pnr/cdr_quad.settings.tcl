@@ -11,18 +11,26 @@ set south_strip_um      4.32
 set corridor_height_um  14.0
 set macro_halo_um       2.0
 
+# Bus stages, as fractions of the die's width, and their fenced boxes.
+# The port legs carry the 450 ps port delays, so they are kept shorter
+# than the middle leg. The west box clears the monitor SRAM of lane 1.
+set bus_stage_fractions {0.315 0.720}
+set bus_group_width_um  24.0
+set bus_group_height_um 30.0
+
 # Routing
 set min_routing_layer   M2
 set max_routing_layer   M7
 set pin_layer           M5
 
 # Scan
-set scan_chains         64
+set scan_chains         73
 set chain_limit         400
 
 # Placement
 set place_density       0.60
 
-# Hold
-set hold_margin_ps      20
-set eco_hold_margin_ps  10
+# Hold. Scan hops between neighbouring flops keep 5 to 20 ps of hold at
+# FF, so a margin of 20 ps put a buffer on 2,200 of the 2,400 top hops.
+set hold_margin_ps      5
+set eco_hold_margin_ps  5

@@ -33,6 +33,13 @@ estimate_parasitics -placement
 # Hold repair
 # ======================================================================
 
+# At the top the lane-register trees stand early until the clock ECO
+# after detailed route brings them to the partitions' mean, so hold into
+# the partitions is left to the hold ECO that follows it.
+if {$design eq "cdr_quad"} {
+    set_false_path -hold -to [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+}
+
 # The margin covers the change from placement estimates to extracted
 # wires. Setup is kept: repair stops short of a setup miss.
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20

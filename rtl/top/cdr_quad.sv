@@ -63,8 +63,10 @@ module cdr_quad (
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [63:0]  scan_in,
-  output logic [63:0]  scan_out
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [72:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [72:0]  scan_out
 );
 
   // Lane clocks and resets
@@ -581,6 +583,6 @@ module cdr_quad (
   // ====================================================================
 
   // Chains are stitched after synthesis. Until then the outputs are held low.
-  assign scan_out = 64'd0;
+  assign scan_out = '0;
 
 endmodule

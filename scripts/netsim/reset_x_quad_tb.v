@@ -25,7 +25,7 @@ module reset_x_quad_tb;
   reg          scan_clk = 1'b0;
   reg          test_mode = 1'b0;
   reg          scan_en = 1'b0;
-  reg  [63:0]  scan_in;
+  reg  [72:0]  scan_in;
   reg          fab_rst_n;
   reg          reg_rst_n;
   reg  [543:0] nb_in;
@@ -36,7 +36,7 @@ module reset_x_quad_tb;
   wire         rp_ack;
   wire [31:0]  rp_rdata;
   wire [543:0] nb_out;
-  wire [63:0]  scan_out;
+  wire [72:0]  scan_out;
 
   `define LANE_PORTS(i) \
     reg          l``i``_rst_n; \

@@ -1,0 +1,292 @@
+.. ======================================================================
+.. integration.rst         placing cdr_quad on the chip
+.. ======================================================================
+
+=================================
+Quad CDR: Chip Integration Notes
+=================================
+
+1. Block
+========
+
+``cdr_quad`` is a hard block that holds four lane partitions ``cdr_lane``,
+eight SRAMs, the register port and the neighbor's bus. The chip places 128
+copies of it. The die measures 698.98 um by 146.34 um (run 12). The block
+routes its signals on M2 to M7 and its power grid on M1 to M9, with the
+supply pins on M9. The partitions inside it use M2 to M6.
+
+The ports, registers and the outcome of every collision are specified in
+the interface document. Every measured figure below names the run that
+measured it.
+
+2. Clocks
+=========
+
+The block takes the clocks listed in the following table. Every clock is
+asynchronous to every other, so the chip need not align any two of them.
+
+==========  ============================================  ========  ================================
+Port        Source on the chip                            Period    Use
+==========  ============================================  ========  ================================
+lclk0-3     lane i's ADC clock divider, 53.125 GBd / 48   903 ps    lane i, partition and top
+fclk        chip fabric clock                             1,000 ps  neighbor's bus
+rclk        register port clock                           10 ns     register port
+scan_clk    tester                                        10 ns     every register in shift mode
+==========  ============================================  ========  ================================
+
+The half-rate clock ``hclk`` of each lane is made inside its partition by
+dividing ``lclk`` by two. It reaches no port, and the chip neither drives
+nor times it. In shift mode ``hclk`` carries the scan clock undivided.
+
+The block's clock insertion is part of its port timing, because the port
+budgets of section 4 count from the mean clock arrival at the block's port
+registers. The Liberty views of section 8 carry the block's measured
+insertion.
+
+3. Power-on and Resets
+======================
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released synchronously inside the block. The minimum lengths are those of
+the specification, section 3.1, repeated in the following table.
+
+=============  ===========================================  ==================
+Port           Domain                                       Minimum length
+=============  ===========================================  ==================
+l0_rst_n-3     lane i: its partition and the top's logic    4 lclk cycles
+               on lclk<i>
+reg_rst_n      register port on rclk                        4 rclk cycles
+fab_rst_n      none, the port drives no logic               none
+=============  ===========================================  ==================
+
+Every clock must run while its reset is asserted and for 12 cycles after
+the release. At power-on the chip must follow this order:
+
+1. Start ``lclk0``-``lclk3``, ``fclk`` and ``rclk``, with every reset asserted
+   and ``test_mode`` and ``scan_en`` at 0.
+2. Hold ``reg_rst_n`` low for at least 4 ``rclk`` cycles.
+3. Release the lane resets, in any order, only after step 2 is complete.
+   Until the register port has been reset, its request flip-flops hold
+   unknown values, and a running lane would take one for an access.
+
+After power-on each reset can be asserted and released on its own. A lane
+reset does not affect the other lanes, the register port or the neighbor's
+bus. Its effect on the ports of the other domains is given in the
+interface document, section 6.
+
+4. Pins and Port Budgets
+========================
+
+The pins stand on the die's edges as listed in the following table. South
+and north pins are M5 shapes of 0.024 um by 0.192 um, and west and east
+pins are M4 shapes of 0.192 um by 0.024 um.
+
+==============================================  =====  ======  ==========================================
+Ports                                           Side   Layer   Position
+==============================================  =====  ======  ==========================================
+l<i>_slc_dec, l<i>_slc_err, l<i>_slc_vld,       south  M5      above the partition pin that each feeds,
+l<i>_afe_pi, l<i>_afe_bl, l<i>_afe_tap                         in position order along lane i
+lclk<i>                                         south  M5      at the x of partition i's lclk pin
+l<i>_rst_n                                      south  M5      in the gap west of lane i
+nb_in                                           west   M4      bit 0 at the south end, spread over the
+                                                               edge's height
+nb_out                                          east   M4      as nb_in
+fclk, fab_rst_n, rclk, reg_rst_n, rp_*,         north  M5      in name order at the middle of the edge,
+scan_clk, scan_en, test_mode, scan_in,                         0.432 um apart
+scan_out
+==============================================  =====  ======  ==========================================
+
+The budgets of the block's ports are listed in the following table. A
+budget is the part of the period that the chip may use outside the block,
+counted from the mean clock arrival at the block's port registers. Every
+input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
+loaded by 10 fF, in both modes.
+
+=============================  ==========  ======================  ===================
+Ports                          Clock       Functional mode         Shift mode
+=============================  ==========  ======================  ===================
+l<i>_slc_*                     lclk<i>     input 360 ps            input 4.0 ns
+l<i>_afe_*                     lclk<i>     output 450 ps           output 4.0 ns
+nb_in                          fclk        input 450 ps            input 4.0 ns
+nb_out                         fclk        output 450 ps           output 4.0 ns
+rp_req, rp_we, rp_addr,        rclk        input 4.0 ns            input 4.0 ns
+rp_wdata
+rp_ack, rp_rdata               rclk        output 4.0 ns           output 4.0 ns
+scan_in, scan_out              chain       40% of the chain        4.0 ns
+                                           clock's period
+scan_en                        sclk        held at 0               input 4.0 ns
+=============================  ==========  ======================  ===================
+
+Every minimum delay is 0, so the block meets hold with no delay outside
+it. In shift mode every port is timed on ``sclk``. ``nb_out`` carries
+``nb_in`` exactly two ``fclk`` cycles later. The lane resets and
+``reg_rst_n`` are bounded to 900 ps into their synchronizers and have no
+hold check.
+
+5. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, on vertical M9 straps
+1.6 um wide that repeat every 20 um for each net. Sign-off feeds the grid
+from bumps 40 um apart for each rail, with the ``VSS`` bumps offset from the
+``VDD`` bumps by half a pitch in both directions and the first ``VDD`` bump
+centred 8 um from the west and south edges. Each bump is given as a 16 um pad on the M9 straps, not as a
+point, and feeds every strap of its net under the pad. The feed points are
+written by ``make bumps`` (``scripts/bumps.py``) into
+``signoff/cdr_quad.bumps.toml``, 72 ``VDD`` and 51 ``VSS`` pads on the die of
+run 12. The chip's bump map must give each quad at least this feed.
+
+The static drop limit of 3% a rail is shared as 0.6% in the partition and
+2.4% in the top, because the drops of the two levels add. Each SRAM is
+counted at 4 mW. Sign-off takes the bumps as ideal sources, so any drop in
+the bumps, the package and the chip's distribution comes on top of these
+figures. The power and drop figures are given in the following table.
+
+==============================  ==============================  ============
+Figure                          Value                           Run
+==============================  ==============================  ============
+power, cdr_lane (workload, TT)  7.25 mW                         11
+power, cdr_quad (sign-off)      113.9 mW, SRAMs at 4 mW each    12
+static drop, cdr_lane           0.25% (limit 0.6%)              11
+static drop, cdr_quad           2.42% VDD, 2.46% VSS            12
+                                (limit 2.4%)
+==============================  ==============================  ============
+
+6. Test
+=======
+
+The block has 73 scan chains, each on its own ``scan_in`` and ``scan_out``
+bit and each of one clock domain, with at most 400 flip-flops counted
+across levels. Chains 0 to 63 run through the partitions (chain 16 i + j
+through chain j of lane i), chains 64 to 67 hold the top's falling-edge
+flip-flops of each lane, chains 68 to 71 the two stages of the neighbor's
+bus, and chain 72 the register port. The order inside each chain is given
+in the specification, section 6. Chains 64 to 67 end on falling-edge
+flip-flops, so their ``scan_out`` changes after the falling edge of
+``scan_clk``, while every other chain's changes after the rising edge.
+
+The use of ``test_mode`` and ``scan_en`` in the two modes is given in the
+following table.
+
+=======  ===========  =============================  ===============================================
+Mode     test_mode    scan_en                        Clocks
+=======  ===========  =============================  ===============================================
+func     0            0                              lclk0-3, fclk and rclk; scan_clk unused
+shift    1            1 while the chains shift       scan_clk at 100 MHz reaches every register
+=======  ===========  =============================  ===============================================
+
+``test_mode`` switches the clock mux at the root of every functional clock
+to ``scan_clk`` and makes each lane's divider pass its clock undivided. The
+shift sign-off leaves ``scan_en`` free, so paths with ``scan_en`` at 0 are
+also timed on ``sclk`` at 100 MHz.
+
+7. SRAMs and Estimated Figures
+==============================
+
+The block uses two SRAMs of the kit, listed in the following table. The
+kit gives each of them an abstract LEF (pins on M4 at one side edge, M1 to
+M4 blocked over the whole macro) and a Liberty view at one typical corner
+(0.7 V, 25 C), with no layout, so the GDS holds empty cells in their
+place. The kit's simulation view of ``fakeram7_128x64`` is an empty stub, so
+the project writes its own model of it (``sim/fakeram7_128x64.v``), and of
+``fakeram_256x64`` as well.
+
+==================  =================  ==================  ====================================
+Macro               Instances          Size                Use
+==================  =================  ==================  ====================================
+fakeram7_128x64     u_gain<i>/u_ram    16.72 x 21.60 um    gain table of lane i, on lclk<i>
+fakeram_256x64      u_mon<i>/u_ram     16.72 x 42.00 um    monitor capture of lane i, on lclk<i>
+==================  =================  ==================  ====================================
+
+Every figure that rests on these views is an estimate:
+
+* SRAM timing, taken from the typical view at every corner with a 10%
+  derate, early and late, and with it the setup and hold of every path
+  into or out of an SRAM;
+* SRAM power, counted at 4 mW a macro;
+* the static IR drop of the top, which rests on that power.
+
+These figures must be checked again once the chip's own SRAM views take
+the place of the kit's.
+
+8. Hand-off Views
+=================
+
+``make views`` builds the hand-off views of each level in
+``build/<level>/views``, with ``<level>`` ``cdr_lane`` or ``cdr_quad``, from
+the level's final database. They are listed in the following table.
+
+===============================  ==================================================================
+File                             Contents
+===============================  ==================================================================
+<level>.gds                      layout
+<level>.lef                      abstract: outline, pins and routing obstructions
+<level>_SS.lib, _TT.lib,         timing model, one corner a session, from the final database with
+_FF.lib                          that corner's extracted parasitics
+<level>.v                        final netlist
+<level>_SS.spef, _TT.spef,       extracted parasitics of each corner
+_FF.spef
+<level>.sdc, <level>.func.sdc,   constraints of the flow and of each mode
+<level>.shift.sdc
+<level>_hold_buffers.rpt         hold-buffer area by endpoint class (crossing, macro pin, scan, port)
+===============================  ==================================================================
+
+The Liberty views are written with an SDC that has no ``set_driving_cell``,
+because a driving cell on a clock port would be counted into every arc and
+make hold at the next level look better than it is. The mode SDCs source
+the level's flow SDC (``constraints/<level>.sdc``) from the repository's
+root, and the flow SDC sources the sign-off command's SDC procedures
+(``at_mean_arrival``) from its installation, so the SDCs are read in a
+checkout on a machine with that command.
+
+9. Open Items
+=============
+
+.. note::
+
+   This section stands as of runs 11 and 12 (``signoff/pending`` and the
+   README at commit 3558d93). It is replaced by the open items of the
+   release run at release.
+
+The design is not signed off. The items that are open are listed in the
+following table.
+
+==========================================  ==========================================  ========
+Item                                        Figure against target                       Run
+==========================================  ==========================================  ========
+cdr_lane sign-off ``rtl``                   2 of 3,868 registers reported to differ     09, 11
+                                            from the RTL (tree valid stages that the
+                                            check's own synthesis merges)
+cdr_lane lclk insertion                     latest register 252.4 ps against 250 ps     09, 11
+cdr_lane hclk insertion                     latest register 385.5 ps against 320 ps     06-11
+cdr_quad sign-off ``slack``                 setup -178 ps at SS (bus), hold -131 ps at  12
+                                            FF in shift (register port into lane 3)
+cdr_quad sign-off ``electrical``            slew over 0.32 ns on 245 pins at SS, worst  12
+                                            0.499 ns
+cdr_quad sign-off ``clocks``                port skew 47.8 to 51.6 ps against 45.2 ps   12
+                                            (lane clocks), 55.2 ps against 50 ps
+                                            (fclk); clock slew 186.8 ps at TT
+cdr_quad sign-off ``crossings``             20 chains end on fclk or rclk flops         12
+cdr_quad sign-off ``equiv`` and ``rtl``     40 partition scan inputs fed from the       10, 12
+                                            top's chain heads, not from their ports
+cdr_quad sign-off ``ir``                    2.42% VDD, 2.46% VSS against 2.4%           12
+cdr_quad sign-off ``gatesim``               tool row: the check's random start of the   12
+                                            partition RTL; the own four-state reset
+                                            simulation stands in and passes
+flat timing, both levels                    SS func setup -326 ps; SS shift hold        12
+                                            -45 ps; FF func hold -7.4 ps; FF shift
+                                            hold -131.5 ps
+hold-buffer area, cdr_quad                  13.07% against 8%                           12
+insertion and skew, flat                    top lane registers 403 to 521 ps mean,      12
+                                            209 to 322 ps across levels against
+                                            100 ps; hclk 466.8 ps against 420 ps;
+                                            fclk 502.5 ps and 129.4 ps of skew;
+                                            partition pins 104.9 to 106.3 ps against
+                                            100 ps
+divider test path                           not simulated: the testbench drives         --
+                                            test_mode at 0 only
+mutants                                     quad survivors 20, 26, 101 and 105 are      12
+                                            candidate equivalents by reasoning, not
+                                            proved
+SRAM figures                                estimates on the kit's views (section 7)    --
+==========================================  ==========================================  ========
