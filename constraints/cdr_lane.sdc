@@ -18,11 +18,9 @@ if {$sdc_mode ne "shift"} {
   set_clock_uncertainty -setup 27.1 [get_clocks lclk]
   set_clock_uncertainty -hold  8    [get_clocks lclk]
 
-  # hclk is defined at the divider input of the AO22 after the divider
-  # flop. A generated clock on the flop output stops the tree builder, and
-  # one on the AO22 output would keep sclk off the hclk registers.
+  # hclk rises on every second lclk edge at the divider's gate output.
   create_generated_clock -name hclk -source [get_ports lclk] -master_clock lclk \
-    -divide_by 2 [get_pins u_hclk_div/u_clk_mux/B1]
+    -edges {1 2 5} [get_pins u_hclk_div/u_gate/GCLK]
   set_clock_uncertainty -setup 54.2 [get_clocks hclk]
   set_clock_uncertainty -hold  8    [get_clocks hclk]
 }
@@ -33,14 +31,12 @@ if {$sdc_mode ne "func"} {
   set_clock_uncertainty -hold  8   [get_clocks sclk]
 }
 
+# The top selects lclk or the scan clock at its clock_mux, so the two
+# never run together. hclk stops sclk at the divider's gate, so in the
+# flow the hclk registers are timed on hclk alone. Their hold checks
+# against lclk fall on the same edges as those of sclk.
 if {$sdc_mode eq "flow"} {
-  # The top selects lclk or the scan clock at its clock_mux, so the two
-  # never run together. In test mode the divider passes sclk, not lclk,
-  # onto the hclk tree: lclk is stopped at that input to keep hclk
-  # registers from being timed at the lclk period.
   set_clock_groups -logically_exclusive -group {lclk hclk} -group {sclk}
-  set_sense -type clock -stop_propagation -clocks [get_clocks lclk] \
-    [get_pins u_hclk_div/u_clk_mux/A1]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -49,7 +49,7 @@ Clock       Source                                      Period    Setup unc.  Re
 ==========  ==========================================  ========  ==========  =============================
 lclk0-3     top ports, south edge                       903 ps    27.1 ps     asynchronous to all others
 lclk        partition port, south edge                  903 ps    27.1 ps     the lane's clock in cdr_lane
-hclk        lclk divided by two in the partition        1,806 ps  54.2 ps     synchronous to lclk
+hclk        lclk gated to every second edge             1,806 ps  54.2 ps     synchronous to lclk
 fclk        top port, north edge                        1,000 ps  30 ps       asynchronous
 rclk        top port, north edge                        10 ns     300 ps      asynchronous
 sclk        scan_clk at the top, lclk at the partition  10 ns     300 ps      shift mode only
@@ -59,16 +59,24 @@ Hold uncertainty is 8 ps on every clock. Timing uses 5% OCV derates, early
 and late, on cells and nets, and 10% on the SRAMs, which have a typical view
 only.
 
-``hclk`` is the output of the divider wrapper ``clock_div2``, clocked by
-``lclk``. Its rising edges coincide with every second rising edge of
-``lclk``. Paths between ``lclk`` and ``hclk`` are timed in both directions.
+``hclk`` is the output of a clock gate on ``lclk`` in the divider wrapper
+``clock_div2`` (``u_hclk_div/u_gate``, an ``ICGx4_ASAP7_75t_R``). Its enable
+comes from a flip-flop on ``lclk`` that toggles on every edge, so the gate
+passes every second rising edge of ``lclk``. The rising edges of ``hclk``
+coincide with those edges, and ``hclk`` is high for the first half of the
+``lclk`` cycle that it passes (edges 1, 2 and 5 of ``lclk``). Paths between
+``lclk`` and ``hclk`` are timed in both directions.
 
 The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``shift``, ``test_mode`` is 1 and one clock, ``sclk``, reaches every
 register: it enters at ``scan_clk`` and passes the clock mux (wrapper
 ``clock_mux``) at the root of each of ``lclk0``-``lclk3``, ``fclk`` and
-``rclk``. Inside the partition, ``test_mode`` makes ``clock_div2`` pass
-``lclk`` undivided onto the ``hclk`` tree.
+``rclk``. Inside the partition, ``test_mode`` sets the divider's enable
+flip-flop asynchronously, which then holds the gate open, so ``hclk``
+equals ``lclk`` while ``test_mode`` is 1. The gate's test enable is tied
+low. ``test_mode`` does not reach the gate's enable directly, because
+OpenSTA passes no rising edge through an ICG whose enable is held at 1, and
+the ``hclk`` registers would then have no ``sclk`` in shift timing.
 
 3. Resets
 =========
@@ -119,32 +127,46 @@ forced on while their domain is in reset, so that reset values are loaded.
 3.3 Lane reset
 --------------
 
-The ``clock_div2`` flip-flop is the one other exception. It is a non-scan
-flip-flop cleared asynchronously by the second stage of the lane's ``lclk``
-synchronizer, so ``hclk`` stops while the lane is in reset and starts as soon
-as that stage releases. The ``hclk`` logic has its own ``reset_sync``,
-cleared by the same second stage and clocked by ``hclk``. Its third stage
-asserts the ``hclk`` logic's synchronous reset on the first ``hclk`` edges
-after the divider restarts, and releases it on the third.
+The divider's gate is held open while the lane's ``lclk`` logic is in
+reset, so ``hclk`` runs with ``lclk`` from the first ``lclk`` edge after
+``rst_n`` falls. The enable flip-flop is reset synchronously by the third
+stage of the ``lclk`` synchronizer and set asynchronously by ``test_mode``.
+Like the synchronizer flip-flops, it is not a scan flip-flop, because ASAP7
+scan flip-flops have no asynchronous set. The ``hclk`` logic has
+its own ``reset_sync``, cleared by the second stage of the ``lclk``
+synchronizer and clocked by ``hclk``. Its third stage therefore asserts the
+``hclk`` logic's synchronous reset on an ``hclk`` edge early in the lane
+reset, and releases it on the third ``hclk`` edge after the ``lclk``
+synchronizer's second stage releases.
+
+While the gate is held open, the ``hclk`` logic is clocked at the ``lclk``
+period, for which its paths are not timed. The first edge one ``lclk``
+cycle after the ``hclk`` reset asserts can therefore load wrong values. The
+following edges load the reset values, because the reset is then steady,
+and a lane reset of the minimum length leaves at least four of them.
 
 Let k0 be the first ``lclk`` rising edge after ``rst_n`` rises. The release
 sequence is shown in the following table.
 
-==========  =================================================================
-lclk edge   Event
-==========  =================================================================
-k0          lclk synchronizer stage 1 released
-k0+1        stage 2 released; the divider is released
-k0+2        stage 3 released; first ``hclk`` rising edge
-k0+3        first edge at which ``lclk`` logic runs
-k0+6        ``hclk`` synchronizer stage 3 released
-k0+8        first edge at which ``hclk`` logic runs; phase 0 of window 0
-==========  =================================================================
+==========  =========  ======================================================
+lclk edge   hclk edge  Event
+==========  =========  ======================================================
+k0          yes        ``lclk`` synchronizer stage 1 released
+k0+1        yes        stage 2 released; ``hclk`` synchronizer clear released
+k0+2        yes        stage 3 released, which ends the gate's forced
+                       opening; enable flip-flop reset for the last time;
+                       ``hclk`` synchronizer stage 1 released
+k0+3        no         first edge at which ``lclk`` logic runs
+k0+4        yes        ``hclk`` synchronizer stage 2 released
+k0+6        yes        ``hclk`` synchronizer stage 3 released
+k0+8        yes        first edge at which ``hclk`` logic runs; phase 0 of
+                       window 0
+==========  =========  ======================================================
 
-The window phase counter of ``window_acc`` is released from the ``hclk``
-synchronizer's third stage, so that every window starts on an ``hclk`` edge.
-Slicer words captured before edge k0+8 belong to no window and are
-discarded.
+From k0+2 on, the gate passes the edges k0+2n only. The window phase counter
+of ``window_acc`` is released from the ``hclk`` synchronizer's third stage,
+so that every window starts on an ``hclk`` edge. Slicer words captured
+before edge k0+8 belong to no window and are discarded.
 
 The partition's ``cfg_`` port gives no acknowledge while the ``lclk`` logic is
 in reset. Every partition output port holds its reset value until the first
@@ -206,7 +228,11 @@ them, ``corr_tap1`` sums the products a(k) that ``ted_mm`` shares with it,
 and ``corr_baseline`` sums the errors. T is therefore formed as A plus the
 lag sum, in ``window_acc``, so the products a(k) are added only once. The
 sums are exact. The three trees take three ``lclk`` cycles after the port
-register.
+register. The valid bits of their first and second stages are registered
+once, in ``ted_mm``, and shared by the three trees. A copy in each tree
+would hold the same value as these registers, and synthesis that merges
+equal registers would leave a netlist whose registers no longer match the
+RTL one for one.
 
 4.3 Windows
 -----------
@@ -407,7 +433,7 @@ inputs.
 ==================
 
 Scan flip-flops replace every flip-flop except those of the reset
-synchronizers. Every chain holds the flip-flops of one clock domain only,
+synchronizers and the divider's enable flip-flop. Every chain holds the flip-flops of one clock domain only,
 at most 400 of them counted across levels. The domain of lane i holds the
 ``lclk`` and ``hclk`` flip-flops of partition i and the top's flip-flops on
 ``lclk<i>``. Falling-edge flip-flops stand at the head of their chains, and
@@ -443,13 +469,12 @@ flip-flops of lane i are split in placement order into 17 shares, one
 for each partition chain and the last for chain 64 + i.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with
-the test enable on ``scan_en``. The one exception is the gate of
-``clock_div2``, whose test enable is tied low. Its enable is forced on by
-``test_mode``, and OpenSTA can stop a clock at a gate whose enable inputs
-are held constant, so the shift timing report must show every ``hclk`` register
-clocked by ``sclk``. Where it does not, the shift SDC defines ``sclk`` at the
-gate output as a generated clock divided by one. The same report covers
-the registers behind every other clock gate.
+the test enable on ``scan_en``. The divider's gate (``ICGx4_ASAP7_75t_R``)
+has its test enable tied low (section 2). The partition's flow swaps both
+kinds for their SLVT versions before the clock tree is built (section 8).
+The shift timing must show every register behind a gate, the ``hclk``
+registers included, clocked by ``sclk``. The flat timing script fails
+when any register has no clock in either mode.
 
 7. Floorplan
 ============
@@ -554,6 +579,11 @@ partition, from its lclk pin to its registers                 250 ps    320 ps
 flat, from the top port                                       350 ps    420 ps
 ============================================================  ========  ========
 
+In the partition the tree builder pads the free branches of each clock to
+the latency of its gated branches, so every gated branch counts towards the
+latest register. The clock gates are therefore SLVT cells, which gain about
+15 ps on each gated branch.
+
 Each lane clock mux is placed at its clock port, below the partition's
 ``lclk`` pin, and drives two buffers beside it: one for the partition pin,
 delayed to 95 ps from the port, and one towards the root of the top's tree.
@@ -578,13 +608,13 @@ is rebuilt.
 
 Hold is handled as follows for the four known risks.
 
-1. ``lclk`` to ``hclk``: the divider's clock gate is fed from the first
-   ``lclk`` buffer, ahead of the tree, and the ``hclk`` tree is built to the
-   mean arrival of the ``lclk`` tree. The remaining skew is repaired on the
-   crossing paths.
+1. ``lclk`` to ``hclk``: the divider's gate and its enable flip-flop are
+   clocked from a buffer of their own on the ``lclk`` pin, ahead of the
+   root buffer, and the ``hclk`` tree starts at the gate output. The
+   remaining skew is repaired on the crossing paths.
 2. The neighbor's bus: the ``fclk`` tree reaches both stage groups at the
    same latency. Hold on ``nb_in`` is met by the west leg's own wire of
-   about 233 um and its repeaters, with no delay cells at the edge. The
+   about 220 um and its repeaters, with no delay cells at the edge. The
    leg's delay at FF, estimated at roughly half of its 300 ps at SS, is
    several times the hold requirement of ``west_q``: 8 ps of uncertainty,
    a hold time under 10 ps at FF, and the group's clock up to half the

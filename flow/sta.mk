@@ -26,7 +26,7 @@ STA_LANE_ODB     ?= build/cdr_lane/6_final.odb
 STA_QUAD_ODB     ?= build/cdr_quad/6_final.odb
 STA_LANE_LIB     ?= build/cdr_lane/views/cdr_lane_%.lib
 STA_PARTITIONS   ?= u_lane0 u_lane1 u_lane2 u_lane3
-STA_HCLK_PIN     ?= u_hclk_div/u_clk_mux/B1
+STA_HCLK_PIN     ?= u_hclk_div/u_gate/GCLK
 
 # STA_NO_TOP_SPEF = 1 times the top without parasitics, for development
 # on a placed top only. Its reports read INCOMPLETE and the target fails.
@@ -171,7 +171,8 @@ bad_flat_env = CORNER=SS MODE=$(1) TOP=cdr_quad PARTITIONS=u_lane0 HCLK_PIN=$(ST
   TOP_SPEF=$(STA_BAD)/quad_bad.spef LANE_SPEF=$(STA_BAD)/lane_bad.spef SDC=$(STA_BAD)/quad_bad.$(1).sdc
 
 # A late launch misses setup in func, a flop off the scan clock fails
-# shift, and a missing top SPEF stops the run.
+# shift, a register behind a gate that test_mode holds open gets no
+# rising edge in shift, and a missing top SPEF stops the run.
 flat-timing-bad:
 	mkdir -p $(STA_BAD_DIR)
 	status=0; $(call bad_flat_env,func) REPORT=$(STA_BAD_DIR)/flat_timing_func.rpt \
@@ -180,6 +181,10 @@ flat-timing-bad:
 	status=0; $(call bad_flat_env,shift) REPORT=$(STA_BAD_DIR)/flat_timing_shift.rpt \
 	  $(STA_RUN) $(STA_SCRIPTS)/flat_timing.tcl > $(STA_BAD_DIR)/flat_timing_shift.log 2>&1 || status=$$?; \
 	  $(call expect_failure,$(STA_BAD_DIR)/flat_timing_shift.log,^FAIL: 1 scan flop clock pins not reached by sclk)
+	status=0; CORNER=SS MODE=shift TOP=cdr_lane PARTITIONS= TOP_NETLIST=$(STA_BAD)/gate_bad.v \
+	  TOP_SPEF=$(STA_BAD)/gate_bad.spef SDC=$(STA_BAD)/gate_bad.shift.sdc REPORT=$(STA_BAD_DIR)/flat_timing_gate.rpt \
+	  $(STA_RUN) $(STA_SCRIPTS)/flat_timing.tcl > $(STA_BAD_DIR)/flat_timing_gate.log 2>&1 || status=$$?; \
+	  $(call expect_failure,$(STA_BAD_DIR)/flat_timing_gate.log,^FAIL: 1 register clock pins without a clock edge in shift)
 	status=0; $(call bad_flat_env,func) TOP_SPEF=$(STA_BAD)/none.spef REPORT=$(STA_BAD_DIR)/flat_timing_nospef.rpt \
 	  $(STA_RUN) $(STA_SCRIPTS)/flat_timing.tcl > $(STA_BAD_DIR)/flat_timing_nospef.log 2>&1 || status=$$?; \
 	  $(call expect_failure,$(STA_BAD_DIR)/flat_timing_nospef.log,^FAIL: missing input .*none.spef)

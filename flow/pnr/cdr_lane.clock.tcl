@@ -1,53 +1,65 @@
 # ----------------------------------------------------------------------
-# cdr_lane.clock.tcl      divider placement around the lane clock tree
+# cdr_lane.clock.tcl      divider gate placement around the lane clock tree
 # ----------------------------------------------------------------------
 
-# The divider mux's test input is taken off lclk for the build. Through it
-# the tree builder sees the hclk registers as lclk sinks and pads every
-# lclk branch to their latency. It is joined to the lclk root afterwards.
+# The divider's gate is taken off lclk for the build. On it the tree
+# builder would count the gate as an lclk sink and build the hclk tree a
+# second time as a gated branch of lclk. hclk gets its own tree from the
+# gate output, where its generated clock stands.
 #
-# hclk reaches its registers through the divider flop, its inverter and
-# the AO22, about 120 ps more than the first lclk buffers. The two gates
-# are sized up so that the hclk tree starts as early as it can.
+# The gated branches set the insertion of both clocks, since the tree
+# builder pads the free branches to them. The clock gates are swapped to
+# SLVT, which takes about 15 ps off each gated branch (lclk latest
+# register 267.7 -> 248.6 ps at SS on the placed-design estimate).
 proc before_tree {block} {
-    set mux [$block findInst u_hclk_div/u_clk_mux]
-    [$mux findITerm A1] disconnect
-    set select_inv [[[[$mux findITerm B1] getNet] getFirstOutput] getInst]
-    set db [ord::get_db]
-    $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
-    $select_inv swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
-}
+    set gate [$block findInst u_hclk_div/u_gate]
+    if {$gate eq "NULL"} {
+        stop_flow "divider gate u_hclk_div/u_gate not found"
+    }
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
-# The divider flop is clocked from the lclk port through a buffer of its
-# own, ahead of the root buffer, so hclk starts as early as possible. On
-# the port net itself its clock pin saw 74 ps of slew at TT.
-proc after_tree {block} {
-    set mux_select [$block findITerm u_hclk_div/u_clk_mux/B1]
-    set select_inv [[[$mux_select getNet] getFirstOutput] getInst]
-    set divider    [[[[$select_inv findITerm A] getNet] getFirstOutput] getInst]
-    set divider_clock [$divider findITerm CLK]
-
-    set port_net [$block findNet lclk]
-    set root_buffer ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
-            set root_buffer [$iterm getInst]
+    # Clock gates in SLVT
+    set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+            $inst swapMaster $fast_gate
+            incr swapped
         }
     }
-    if {$root_buffer eq ""} {
-        stop_flow "no root buffer found on lclk"
+    puts "$swapped clock gates swapped to ICGx1_ASAP7_75t_SL"
+}
+
+# The gate and its enable flop are clocked from the lclk port through a
+# buffer of their own, ahead of the root buffer, so that hclk starts as
+# early as possible. Both hang on the one buffer, which keeps the enable's
+# gating check free of skew.
+proc after_tree {block} {
+    set gate [$block findInst u_hclk_div/u_gate]
+    set enable_flop ""
+    foreach inst [$block getInsts] {
+        if {[string match u_hclk_div/pass_next* [$inst getName]]} {
+            set enable_flop $inst
+        }
     }
-    set root_net [[$root_buffer findITerm Y] getNet]
+    if {$enable_flop eq ""} {
+        stop_flow "divider enable flop u_hclk_div/pass_next not found"
+    }
+
+    set port_net [$block findNet lclk]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clkbuf_divider]
-    lassign [$divider getLocation] x y
+    lassign [$gate getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set divider_net [odb::dbNet_create $block clknet_divider]
     $divider_net setSigType CLOCK
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $divider_net
-    puts "divider [$divider getName] moved from [[$divider_clock getNet] getName] to lclk through [$buffer getName]"
-    $divider_clock disconnect
-    $divider_clock connect $divider_net
-    [$block findITerm u_hclk_div/u_clk_mux/A1] connect $root_net
+
+    set flop_clock [$enable_flop findITerm CLK]
+    puts "divider [$enable_flop getName] moved from [[$flop_clock getNet] getName] to lclk through [$buffer getName]"
+    $flop_clock disconnect
+    $flop_clock connect $divider_net
+    [$gate findITerm CLK] connect $divider_net
 }

@@ -133,12 +133,11 @@ proc rehang_trunk_sinks {block} {
         if {![dict exists $leaf_nets $source]} {
             continue
         }
-        lassign [inst_center $inst] x y
+        lassign [$inst getLocation] x y
         set best ""
         set best_distance 0
         dict for {name net} [dict get $leaf_nets $source] {
-            set driver [[$net getFirstOutput] getInst]
-            lassign [inst_center $driver] dx dy
+            lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
             set distance [expr {abs($dx - $x) + abs($dy - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net

@@ -51,7 +51,18 @@ if {$design eq "cdr_quad"} {
 # ports are buffered after stitching.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
+
+# A clock mux with the 1,088 bus flops on its output was cloned here, and
+# the clone grew a tree of its own for the east bus stage, 90 ps ahead of
+# the west one. The tree builder buffers the muxes' outputs instead.
+set clock_muxes [get_cells -quiet {u_*_mux/u_mux}]
+if {[llength $clock_muxes] > 0} {
+    set_dont_touch $clock_muxes
+}
 repair_design
+if {[llength $clock_muxes] > 0} {
+    unset_dont_touch $clock_muxes
+}
 global_connect
 detailed_placement
 check_placement -verbose

@@ -53,7 +53,7 @@ module cdr_lane #(
 
   clock_div2 u_hclk_div (
     .clk       (lclk),
-    .clr_n     (lclk_rst_async_n),
+    .rst_n     (lclk_rst_n),
     .test_mode (test_mode),
     .clk_out   (hclk)
   );
@@ -75,7 +75,7 @@ module cdr_lane #(
   logic [5:0]                 prev_err;
   logic                       word_vld;
   logic [8*DET_POSITIONS-1:0] tap_prod;
-  logic                       prod_vld;
+  logic                       tree_vld;
   logic signed [14:0]         ted_sum;
   logic                       ted_vld;
   logic signed [13:0]         tap_sum;
@@ -113,7 +113,7 @@ module cdr_lane #(
     .prev_err (prev_err),
     .word_vld (word_vld),
     .tap_prod (tap_prod),
-    .prod_vld (prod_vld),
+    .tree_vld (tree_vld),
     .ted_sum  (ted_sum),
     .ted_vld  (ted_vld)
   );
@@ -125,7 +125,7 @@ module cdr_lane #(
     .lclk     (lclk),
     .rst_n    (lclk_rst_n),
     .tap_prod (tap_prod),
-    .prod_vld (prod_vld),
+    .tree_vld (tree_vld),
     .tap_sum  (tap_sum),
     .tap_vld  ()
   );
@@ -136,7 +136,7 @@ module cdr_lane #(
     .lclk     (lclk),
     .rst_n    (lclk_rst_n),
     .word_err (word_err),
-    .word_vld (word_vld),
+    .tree_vld (tree_vld),
     .base_sum (base_sum),
     .base_vld ()
   );

@@ -8,7 +8,7 @@ module corr_baseline #(
   input  logic                lclk,
   input  logic                rst_n,
   input  logic [287:0]        word_err,
-  input  logic                word_vld,
+  input  logic                tree_vld,
   output logic signed [11:0]  base_sum,
   output logic                base_vld
 );
@@ -31,12 +31,13 @@ module corr_baseline #(
     .BIAS          (BIAS),
     .STAGES        (3),
     .LEVELS_FIRST  (5),
-    .LEVELS_SECOND (4)
+    .LEVELS_SECOND (4),
+    .VALID_STAGE   (2)
   ) u_tree (
     .clk      (lclk),
     .rst_n    (rst_n),
     .rows_in  (base_rows),
-    .valid_in (word_vld),
+    .valid_in (tree_vld),
     .sum      (base_sum),
     .sum_vld  (base_vld)
   );

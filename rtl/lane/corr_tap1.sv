@@ -8,7 +8,7 @@ module corr_tap1 #(
   input  logic                       lclk,
   input  logic                       rst_n,
   input  logic [8*DET_POSITIONS-1:0] tap_prod,
-  input  logic                       prod_vld,
+  input  logic                       tree_vld,
   output logic signed [13:0]         tap_sum,
   output logic                       tap_vld
 );
@@ -30,12 +30,13 @@ module corr_tap1 #(
     .WIDTH        (14),
     .BIAS         (BIAS),
     .STAGES       (2),
-    .LEVELS_FIRST (7)
+    .LEVELS_FIRST (7),
+    .VALID_STAGE  (1)
   ) u_tree (
     .clk      (lclk),
     .rst_n    (rst_n),
     .rows_in  (tap_rows),
-    .valid_in (prod_vld),
+    .valid_in (tree_vld),
     .sum      (tap_sum),
     .sum_vld  (tap_vld)
   );

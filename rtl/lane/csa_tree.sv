@@ -8,7 +8,8 @@ module csa_tree #(
   parameter logic [WIDTH-1:0] BIAS          = '0,
   parameter int               STAGES        = 2,
   parameter int               LEVELS_FIRST  = 6,
-  parameter int               LEVELS_SECOND = 0
+  parameter int               LEVELS_SECOND = 0,
+  parameter int               VALID_STAGE   = 0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -97,9 +98,12 @@ module csa_tree #(
   // Final add
   // ======================================================================
 
-  logic [STAGES-1:0] valid_pipe;
-  logic [STAGES:0]   valid_chain;
-  logic [WIDTH-1:0]  total;
+  // valid_in belongs to the rows after VALID_STAGE register stages. A
+  // caller that already holds the valid of a later stage passes that one,
+  // so that the tree keeps no copy of the caller's registers.
+  logic [STAGES-1:VALID_STAGE] valid_pipe;
+  logic [STAGES:VALID_STAGE]   valid_chain;
+  logic [WIDTH-1:0]            total;
 
   assign valid_chain = {valid_pipe, valid_in};
 
@@ -107,7 +111,7 @@ module csa_tree #(
     if (!rst_n)
       valid_pipe <= '0;
     else
-      valid_pipe <= valid_chain[STAGES-1:0];
+      valid_pipe <= valid_chain[STAGES-1:VALID_STAGE];
 
   prefix_adder #(
     .WIDTH (WIDTH)

@@ -13,7 +13,7 @@ module ted_mm #(
   input  logic [5:0]                 prev_err,
   input  logic                       word_vld,
   output logic [8*DET_POSITIONS-1:0] tap_prod,
-  output logic                       prod_vld,
+  output logic                       tree_vld,
   output logic signed [14:0]         ted_sum,
   output logic                       ted_vld
 );
@@ -53,11 +53,18 @@ module ted_mm #(
   always_ff @(posedge lclk)
     tap_prod <= lead_product;
 
+  // Valid of the products and of the trees' middle stage. All three trees
+  // take tree_vld, so that no tree keeps a copy of these registers.
+  logic prod_vld;
+
   always_ff @(posedge lclk)
-    if (!rst_n)
+    if (!rst_n) begin
       prod_vld <= 1'b0;
-    else
+      tree_vld <= 1'b0;
+    end else begin
       prod_vld <= word_vld;
+      tree_vld <= prod_vld;
+    end
 
   // ======================================================================
   // Lag tree
@@ -85,12 +92,13 @@ module ted_mm #(
     .BIAS          (BIAS),
     .STAGES        (3),
     .LEVELS_FIRST  (3),
-    .LEVELS_SECOND (6)
+    .LEVELS_SECOND (6),
+    .VALID_STAGE   (2)
   ) u_tree (
     .clk      (lclk),
     .rst_n    (rst_n),
     .rows_in  (lag_rows),
-    .valid_in (word_vld),
+    .valid_in (tree_vld),
     .sum      (lag_sum),
     .sum_vld  (ted_vld)
   );

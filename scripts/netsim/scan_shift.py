@@ -186,6 +186,7 @@ def write_harness(path, module, clock, cycles):
     if clock not in widths or "scan_out" not in widths or "scan_in" not in widths:
         fail("%s has no %s, scan_in or scan_out port" % (module.name, clock))
     lines = ["// Written by scan_shift.py from the ports of %s" % module.name]
+    holds = []
     for name, (direction, width) in sorted(widths.items()):
         vector = "[%d:0] " % (width - 1) if width else ""
         if direction == "output":
@@ -196,10 +197,16 @@ def write_harness(path, module, clock, cycles):
         elif name == "scan_in":
             value = None
         elif name in ("scan_en", "test_mode") or name.endswith("rst_n"):
-            value = "'1"
+            value = None
+            holds.append(name)
         else:
             value = "'0"
         lines.append("reg  %s%s%s;" % (vector, name, " = %s" % value if value else ""))
+
+    # The test inputs are driven 1 ps into the run. A level given from time
+    # zero raises no event, and an asynchronous set that test_mode drives
+    # would not act before the first clock edge.
+    lines.append("initial #1 {%s} = '1;" % ", ".join(holds))
     lines.append("%s dut (.*);" % module.name)
     lines.append("`define SHIFT_CLOCK %s" % clock)
     lines.append("`define SCAN_WIDTH %d" % max(1, widths["scan_in"][1]))

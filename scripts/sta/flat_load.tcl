@@ -139,8 +139,8 @@ foreach partition $partitions {
 
 # The mode files are read as sign-off reads them, with the clocks
 # propagated. The partitions' hclk is defined only in the partition's own
-# SDC, so each copy gets its generated clock here, on the same divider
-# pin. In shift mode test_mode passes lclk undivided and no hclk exists.
+# SDC, so each copy gets its generated clock here, on the same gate
+# output. In shift mode test_mode holds the gate open and no hclk exists.
 set ::clock_tree_built 1
 need_file $::env(SDC)
 set sdc_log [quiet_run SDC [list read_sdc $::env(SDC)]]
@@ -159,7 +159,7 @@ if {$mode eq "func"} {
             continue
         }
         create_generated_clock -name hclk$lane -source [get_ports lclk$lane] -master_clock lclk$lane \
-            -divide_by 2 $divider_pin
+            -edges {1 2 5} $divider_pin
         set_clock_uncertainty -setup 54.2 [get_clocks hclk$lane]
         set_clock_uncertainty -hold  8    [get_clocks hclk$lane]
         set_propagated_clock [get_clocks hclk$lane]

@@ -66,6 +66,54 @@ if {$endpoints_max == 0} {
 }
 
 # ======================================================================
+# Clock at every register
+# ======================================================================
+
+# A clock, with both its edges, must reach every register and clock gate.
+# The clocks property alone is not enough: behind an ICG whose ENA or SE
+# is held at 1 OpenSTA still lists the clock, but passes no rising edge.
+proc edge_arrives {pin edge} {
+    foreach delay {max min} {
+        set arrival [get_property $pin arrival_${delay}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set gate_cells [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+set clock_pins [concat [all_registers -clock_pins] \
+    [get_pins -quiet -of_objects $gate_cells -filter "lib_pin_name == CLK"]]
+set unclocked {}
+foreach pin $clock_pins {
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $names] == 0} {
+        lappend unclocked "[get_full_name $pin] (no clock)"
+        continue
+    }
+    set missing {}
+    foreach edge {rise fall} {
+        if {![edge_arrives $pin $edge]} {
+            lappend missing $edge
+        }
+    }
+    if {[llength $missing] > 0} {
+        lappend unclocked "[get_full_name $pin] (no [join $missing { or }] edge of $names)"
+    }
+}
+lappend lines "" [format "register and gate clock pins %d, without a clock edge %d" [llength $clock_pins] [llength $unclocked]]
+foreach item [lrange $unclocked 0 9] {
+    lappend lines "  $item"
+}
+if {[llength $clock_pins] == 0} {
+    fail "no register clock pin found"
+}
+if {[llength $unclocked] > 0} {
+    fail "[llength $unclocked] register clock pins without a clock edge in $mode"
+}
+
+# ======================================================================
 # Scan clock at every scan flop
 # ======================================================================
 

@@ -20,8 +20,8 @@ if {[llength $partitions] > 0} {
 set level_skew_limit  80
 set across_skew_limit 100
 
-# The divider flop clocks hclk, not data, so it is no sink of the lclk
-# tree. Clock gates are left out for the same reason.
+# The divider's enable flop is clocked with its gate ahead of the lclk
+# tree, so it is no sink of that tree. Clock gates are left out as well.
 set clock_sources {*u_hclk_div/*}
 set falling_cells {^(SDFL|DFFL|DLL)}
 set rising_cells  {^(SDFH|DFFH|DFFASRH|ASYNC_DFFH|DHL)}

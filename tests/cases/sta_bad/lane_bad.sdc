@@ -4,11 +4,9 @@
 
 create_clock -name lclk -period 300 [get_ports lclk]
 create_generated_clock -name hclk -source [get_ports lclk] -master_clock lclk \
-  -divide_by 2 [get_pins u_hclk_div/u_clk_mux/B1]
+  -edges {1 2 5} [get_pins u_hclk_div/u_gate/GCLK]
 create_clock -name sclk -period 10000 -add [get_ports lclk]
 set_clock_groups -logically_exclusive -group {lclk hclk} -group {sclk}
-set_sense -type clock -stop_propagation -clocks [get_clocks lclk] \
-  [get_pins u_hclk_div/u_clk_mux/A1]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

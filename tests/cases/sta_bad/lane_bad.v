@@ -14,8 +14,11 @@ module cdr_lane (lclk, test_mode, scan_en, scan_in, d, q, scan_out);
   output q;
   output scan_out;
 
-  wire div_qn;
-  wire func_sel;
+  wire pass_set_n;
+  wire pass_reset_n;
+  wire pass_qn;
+  wire gate_enable;
+  wire gate_test;
   wire hclk;
   wire late_clk;
   wire d_held;
@@ -75,10 +78,13 @@ module cdr_lane (lclk, test_mode, scan_en, scan_in, d, q, scan_out);
   wire logic8;
   wire logic9;
 
-  // divider and its clock mux, as in the partition
-  DFFHQNx1_ASAP7_75t_R \u_hclk_div/toggle  (.CLK(lclk), .D(div_qn), .QN(div_qn));
-  INVx1_ASAP7_75t_R \u_hclk_div/u_sel_inv  (.A(test_mode), .Y(func_sel));
-  AO22x1_ASAP7_75t_R \u_hclk_div/u_clk_mux  (.A1(lclk), .A2(test_mode), .B1(div_qn), .B2(func_sel), .Y(hclk));
+  // divider gate and its enable flop, as in the partition
+  INVx1_ASAP7_75t_R \u_hclk_div/u_set_inv  (.A(test_mode), .Y(pass_set_n));
+  TIEHIx1_ASAP7_75t_R \u_hclk_div/u_tie_hi  (.H(pass_reset_n));
+  DFFASRHQNx1_ASAP7_75t_R \u_hclk_div/pass_next  (.CLK(lclk), .D(pass_qn), .QN(pass_qn), .SETN(pass_set_n), .RESETN(pass_reset_n));
+  INVx1_ASAP7_75t_R \u_hclk_div/u_pass_inv  (.A(pass_qn), .Y(gate_enable));
+  TIELOx1_ASAP7_75t_R \u_hclk_div/u_tie  (.L(gate_test));
+  ICGx4_ASAP7_75t_R \u_hclk_div/u_gate  (.CLK(lclk), .ENA(gate_enable), .SE(gate_test), .GCLK(hclk));
 
   // late launch clock
   BUFx2_ASAP7_75t_SL clock_buffer1 (.A(lclk), .Y(clock_delay1));
