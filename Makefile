@@ -97,10 +97,39 @@ check-early-cdr_quad: build/cdr_quad/1_synth.v
 ci:
 	$(MAKE) -k -j 3 --output-sync=target check-bench-cdr_lane check-bench-cdr_quad \
 	  check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad \
-	  scan-shift-bad reset-x-bad sta-checks-bad
+	  scan-shift-bad reset-x-bad sta-checks-bad proofs proofs-bad
 
 clean:
 	rm -rf build/cdr_lane build/cdr_quad build/signoff_ci $(STAMPS)
+
+# ======================================================================
+# Proofs of equivalent mutants
+# ======================================================================
+
+# Each proof holds a module against a mutant of it that no port can show
+# once the lane has been reset. The bad cases are mutants that do differ,
+# and the same proof must find each of them.
+PROOF_DIR := build/proofs
+
+.PHONY: proofs proofs-bad
+
+# $(call proof,PROOF,RTL,SED,TASK) runs tests/proofs/PROOF.sby on the RTL
+# file as SED changes it.
+proof = mkdir -p $(PROOF_DIR)/mutants && \
+  sed -f $(3) $(2) > $(PROOF_DIR)/mutants/$(basename $(notdir $(2)))_$(4).sv && \
+  (cd tests/proofs && sby -f -d ../../$(PROOF_DIR)/$(1)_$(4) $(1).sby $(4) > /dev/null) && \
+  cat $(PROOF_DIR)/$(1)_$(4)/status
+
+proofs:
+	$(call proof,afe_load,rtl/lane/afe_out.sv,tests/proofs/afe_out.sed,mutant)
+	$(call proof,sram_clock,rtl/top/sram_gain.sv,tests/proofs/sram_gain.sed,mutant)
+
+# Must end in FAIL with a counterexample, never in an error or a time-out.
+proofs-bad:
+	status=0; { $(call proof,afe_load,rtl/lane/afe_out.sv,tests/cases/proofs_bad/afe_out.sed,bad); } || status=$$?; \
+	test $$status -ne 0 && grep -q '^FAIL' $(PROOF_DIR)/afe_load_bad/status
+	status=0; { $(call proof,sram_clock,rtl/top/sram_gain.sv,tests/cases/proofs_bad/sram_gain.sed,bad); } || status=$$?; \
+	test $$status -ne 0 && grep -q '^FAIL' $(PROOF_DIR)/sram_clock_bad/status
 
 # ======================================================================
 # Physical stages and own checks

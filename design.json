@@ -65,7 +65,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -123,7 +123,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=minreset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=resetsweep +seed=4"
+      "+test=resetsweep +seed=4",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

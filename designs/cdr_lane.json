@@ -68,7 +68,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=minreset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=resetsweep +seed=4"
+      "+test=resetsweep +seed=4",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,7 @@ module cdr_quad_tb;
 
   localparam real FCLK_NS     = 1.0;
   localparam real RCLK_NS     = 10.0;
+  localparam real SCAN_NS     = 10.0;
 
   // Traffic modes
   localparam int  T_IDLE   = 0;
@@ -171,16 +172,21 @@ module cdr_quad_tb;
   real lane_offset [LANES] = '{0.0, 0.213, 0.461, 0.688};
   bit  lane_clock_on [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
+  // In test mode every clock root takes scan_clk, so the lane, fabric and
+  // register clocks of the bench all follow lclk0 at the scan period and
+  // never stop.
+  bit  scan_clocking = $test$plusargs("test=testmode");
+
   // A lane that a test leaves alone may have its clock stopped low to
   // save simulation time. The lane then keeps its state and window count.
   for (genvar i = 0; i < LANES; i++) begin : g_clock
     initial begin
       lclk[i] = 1'b0;
-      #(lane_offset[i]);
+      #(scan_clocking ? 0.0 : lane_offset[i]);
       forever begin
-        wait (lane_clock_on[i]);
-        #(lclk_ns / 2.0) lclk[i] = 1'b1;
-        #(lclk_ns / 2.0) lclk[i] = 1'b0;
+        wait (lane_clock_on[i] || scan_clocking);
+        #((scan_clocking ? SCAN_NS : lclk_ns) / 2.0) lclk[i] = 1'b1;
+        #((scan_clocking ? SCAN_NS : lclk_ns) / 2.0) lclk[i] = 1'b0;
       end
     end
   end
@@ -192,6 +198,8 @@ module cdr_quad_tb;
 
   initial begin
     fclk = 1'b0;
+    if (scan_clocking)
+      forever @(lclk[0]) fclk = lclk[0];
     #0.37;
     forever begin
       wait (fclk_on);
@@ -202,9 +210,15 @@ module cdr_quad_tb;
 
   initial begin
     rclk = 1'b0;
+    if (scan_clocking)
+      forever @(lclk[0]) rclk = lclk[0];
     #1.31;
     forever #(RCLK_NS / 2.0) rclk = ~rclk;
   end
+
+  always @(lclk[0])
+    if (scan_clocking)
+      scan_clk = lclk[0];
 
   // ====================================================================
   // Coefficients at reset
@@ -247,6 +261,7 @@ module cdr_quad_tb;
   } read_check_t;
 
   // Per-lane timing
+  bit          outputs_modelled;
   longint      edge_count   [LANES];
   longint      k0           [LANES];
   bit          in_reset     [LANES];
@@ -271,6 +286,7 @@ module cdr_quad_tb;
   int          sweep_sign   [LANES];
   int          sweep_count  [LANES];
   bit          quiet        [LANES];
+  bit          quiet_reset  [LANES];
   logic [95:0] next_dec     [LANES];
   logic [287:0] next_err    [LANES];
   logic        next_vld     [LANES];
@@ -332,10 +348,14 @@ module cdr_quad_tb;
   longint      measured_cycles [LANES];
   int          checked_windows [LANES];
 
+  // Edges from k0 to phase 0 of window 0. In test mode hclk takes every
+  // lclk edge, so the hclk synchronizer releases two edges earlier.
+  int          window_delay;
+
   function automatic int window_of(int l, longint e);
-    if (in_reset[l] || e < k0[l] + 8)
+    if (in_reset[l] || e < k0[l] + window_delay)
       return -1;
-    return int'((e - k0[l] - 8) / 8);
+    return int'((e - k0[l] - window_delay) / 8);
   endfunction
 
   function automatic int current_window(int l);
@@ -343,9 +363,9 @@ module cdr_quad_tb;
   endfunction
 
   function automatic int current_phase(int l);
-    if (in_reset[l] || edge_count[l] < k0[l] + 8)
+    if (in_reset[l] || edge_count[l] < k0[l] + window_delay)
       return -1;
-    return int'((edge_count[l] - k0[l] - 8) % 8);
+    return int'((edge_count[l] - k0[l] - window_delay) % 8);
   endfunction
 
   // --------------------------------------------------------------------
@@ -405,7 +425,7 @@ module cdr_quad_tb;
 
     if (traffic_mode[l] == T_VECTOR) begin
       longint j;
-      j = target_edge - k0[l] - 8;
+      j = target_edge - k0[l] - window_delay;
       if (j >= 0 && j < vector_cycles)
         {next_vld[l], next_err[l], next_dec[l]} = vector_mem[16'h400 + j];
       else
@@ -414,11 +434,11 @@ module cdr_quad_tb;
     end
 
     // Error-free words once the lane has run its allowed windows after reset
-    if (live_windows[l] >= 0 && target_edge >= k0[l] + 7 + 8 * longint'(live_windows[l])) begin
+    if (live_windows[l] >= 0 && target_edge >= k0[l] + window_delay - 1 + 8 * longint'(live_windows[l])) begin
       next_err[l] = '0;
       return;
     end
-    if (quiet[l]) begin
+    if (quiet[l] && !(quiet_reset[l] && pre_window)) begin
       next_err[l] = '0;
       return;
     end
@@ -429,7 +449,7 @@ module cdr_quad_tb;
     mode      = traffic_mode[l];
     amplitude = 31;
     if (mode == T_SWEEP) begin
-      if (target_edge < k0[l] + 8 || (target_edge - k0[l] - 8) % 8 == 0) begin
+      if (target_edge < k0[l] + window_delay || (target_edge - k0[l] - window_delay) % 8 == 0) begin
         sweep_count[l]++;
         sweep_mode[l] = T_ZERO;
         if (sweep_count[l] % 3 == 0) begin
@@ -619,7 +639,7 @@ module cdr_quad_tb;
         first_afe = afe;
       else if (afe != first_afe)
         agree = 1'b0;
-      if (!obs_valid[l][(w + 2) % OBS_RING] || afe == obs[l][(w + 2) % OBS_RING]) begin
+      if (!outputs_modelled || !obs_valid[l][(w + 2) % OBS_RING] || afe == obs[l][(w + 2) % OBS_RING]) begin
         kept.push_back(s);
         sat_seen[l] |= flags;
       end
@@ -627,7 +647,7 @@ module cdr_quad_tb;
 
     if (measure_latency && obs_valid[l][(w + 2) % OBS_RING])
       checked_windows[l]++;
-    if (obs_valid[l][(w + 2) % OBS_RING] && kept.size() == 0) begin
+    if (outputs_modelled && obs_valid[l][(w + 2) % OBS_RING] && kept.size() == 0) begin
       fail($sformatf("lane %0d window %0d: afe pi/bl/tap = %02h/%02h/%02h, expected %02h/%02h/%02h (%0d hypotheses)",
                      l, w, obs[l][(w + 2) % OBS_RING][7:0], obs[l][(w + 2) % OBS_RING][15:8],
                      obs[l][(w + 2) % OBS_RING][23:16], first_afe[7:0], first_afe[15:8], first_afe[23:16],
@@ -638,7 +658,7 @@ module cdr_quad_tb;
 
     // Loop latency and update interval
     if (measure_latency && agree && w > 0 && first_afe != model_afe[l]) begin
-      c_edge = k0[l] + 8 + 8 * longint'(w) + 7;
+      c_edge = k0[l] + window_delay + 8 * longint'(w) + 7;
       for (int n = change_count[l] - 1; n >= 0 && n >= change_count[l] - CHANGE_RING; n--) begin
         if (change_edge[l][n % CHANGE_RING] > c_edge && change_edge[l][n % CHANGE_RING] <= c_edge + 24 &&
             change_value[l][n % CHANGE_RING] == first_afe) begin
@@ -810,20 +830,20 @@ module cdr_quad_tb;
       word_sums(driven_dec[l], driven_err[l], prev_d[l], prev_e[l], t_sum, a_sum, b_sum, d_last, e_last);
       prev_d[l] = d_last;
       prev_e[l] = e_last;
-      if (e >= k0[l] + 8 && measure_latency)
+      if (e >= k0[l] + window_delay && measure_latency)
         measured_words[l]++;
-      if (e >= k0[l] + 8) begin
+      if (e >= k0[l] + window_delay) begin
         acc_p[l] += t_sum;
         acc_t[l] += a_sum;
         acc_b[l] += b_sum;
       end
     end
 
-    if (e >= k0[l] + 8) begin
+    if (e >= k0[l] + window_delay) begin
       if (measure_latency)
         measured_cycles[l]++;
-      w     = int'((e - k0[l] - 8) / 8);
-      phase = int'((e - k0[l] - 8) % 8);
+      w     = int'((e - k0[l] - window_delay) / 8);
+      phase = int'((e - k0[l] - window_delay) % 8);
       if (phase == 0)
         sample_log[l][w % RING] = {port_err[l][47:0], port_dec[l][15:0]};
       if (phase == 7) begin
@@ -841,12 +861,15 @@ module cdr_quad_tb;
     end
 
     // The first update after reset moves the code by at most 2 steps
-    if (e == k0[l] + 26 && !(afe[7:0] <= 8'd1 || afe[7:0] >= 8'hFE))
+    if (!scan_clocking && e == k0[l] + window_delay + 18 && !(afe[7:0] <= 8'd1 || afe[7:0] >= 8'hFE))
       fail($sformatf("lane %0d first update after reset moved afe_pi to %02h", l, afe[7:0]));
 
     // Outputs
-    if (e < k0[l] + 26) begin
-      if (afe != '0)
+    if (quiet_reset[l] && afe != '0)
+      fail($sformatf("lane %0d with errors only before window 0: afe pi/bl/tap = %02h/%02h/%02h, expected 0",
+                     l, afe[7:0], afe[15:8], afe[23:16]));
+    if (e < k0[l] + window_delay + 18) begin
+      if (!scan_clocking && afe != '0)
         fail($sformatf("lane %0d before its first update: afe pi/bl/tap = %02h/%02h/%02h, expected 0",
                        l, afe[7:0], afe[15:8], afe[23:16]));
     end else if (phase == 2) begin
@@ -866,7 +889,7 @@ module cdr_quad_tb;
       while (next_step[l] <= w - 3)
         process_step(l, next_step[l]);
 
-    generate_word(l, e + 1, e + 1 < k0[l] + 8);
+    generate_word(l, e + 1, e + 1 < k0[l] + window_delay);
     drive_word(l);
   endfunction
 
@@ -1352,7 +1375,7 @@ module cdr_quad_tb;
   endtask
 
   task automatic wait_lane_running(int l);
-    while (in_reset[l] || !lane_rst_n[l] || edge_count[l] < k0[l] + 8)
+    while (in_reset[l] || !lane_rst_n[l] || edge_count[l] < k0[l] + window_delay)
       @(negedge lclk[l]);
   endtask
 
@@ -1362,9 +1385,10 @@ module cdr_quad_tb;
     wait (!in_reset[l]);
   endtask
 
+  // The lane clocks cannot stop in test mode, where scan_clk feeds them all
   task automatic solo_lane(int l);
     for (int n = 0; n < LANES; n++)
-      lane_clock_on[n] = n == l;
+      lane_clock_on[n] = n == l || scan_clocking;
   endtask
 
   task automatic all_lanes_on();
@@ -2599,6 +2623,62 @@ module cdr_quad_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------
+
+  // test_mode at 1 and scan_en at 0, with scan_clk as every clock. The
+  // update of the hclk logic in this mode is not specified, so the afe_
+  // outputs are not compared with the model. What the lclk logic shows
+  // is checked: window 0 starts at k0+6, because the hclk synchronizer now
+  // takes three lclk edges, and the window sums and window numbers on the
+  // monitor follow from there. Words before window 0 are discarded, so
+  // errors in them alone leave the states and the afe_ outputs at 0.
+  task automatic test_testmode();
+    logic [31:0] value;
+    int          changes [LANES];
+
+    for (int l = 0; l < LANES; l++)
+      prepare_lane(l, 7, 40000, 65535);
+
+    // Errors before window 0 only
+    for (int l = 0; l < LANES; l++) begin
+      set_traffic(l, T_STRONG, 31, 1);
+      quiet[l]       = 1'b1;
+      rst_request[l] = 4;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wait (in_reset[l]);
+      quiet_reset[l] = 1'b1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wait_lane_running(l);
+      restore_schedule(l, 7);
+    end
+    wait_all_windows(6);
+    for (int l = 0; l < LANES; l++) begin
+      for (logic [9:0] addr = A_PHASE; addr <= A_TAP; addr++) begin
+        reg_read(l, addr, value);
+        if (value != 0)
+          fail($sformatf("lane %0d with errors only before window 0: register %03h reads %08h, expected 0", l, addr, value));
+      end
+      quiet_reset[l] = 1'b0;
+      quiet[l]       = 1'b0;
+    end
+
+    // Traffic: window sums and numbers on the monitor
+    for (int l = 0; l < LANES; l++)
+      changes[l] = change_count[l];
+    capture_and_check(0, 2, 0, 6, 1'b0, 1'b0);
+    capture_and_check(3, 2, 1, 8, 1'b0, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      reg_read(l, A_WINDOW, value);
+      if (change_count[l] == changes[l])
+        fail($sformatf("lane %0d: afe outputs never changed under traffic in test mode", l));
+    end
+    drain(4);
+  endtask
+
+  // --------------------------------------------------------------------
   // Model vectors
   // --------------------------------------------------------------------
 
@@ -2640,7 +2720,7 @@ module cdr_quad_tb;
     lane_reset(l, 4);
     if (last + 12 < 127)
       reg_write(l, A_CTRL, (CTRL_RESET & ~32'h7F00) | 32'(last << 8));
-    while (edge_count[l] < k0[l] + 8 + 8 * longint'(windows) + 48)
+    while (edge_count[l] < k0[l] + window_delay + 8 * longint'(windows) + 48)
       @(negedge lclk[l]);
 
     mismatches = 0;
@@ -2710,7 +2790,9 @@ module cdr_quad_tb;
     // Quiet inputs
     scan_clk  = 1'b0;
     scan_en   = 1'b0;
-    test_mode = 1'b0;
+    test_mode = scan_clocking;
+    window_delay     = scan_clocking ? 6 : 8;
+    outputs_modelled = !scan_clocking;
     scan_in   = '0;
     rp_req    = 1'b0;
     rp_we     = 1'b0;
@@ -2738,6 +2820,7 @@ module cdr_quad_tb;
       epoch[l]        = 0;
       traffic_mode[l] = T_IDLE;
       quiet[l]        = 1'b0;
+      quiet_reset[l]  = 1'b0;
       live_windows[l] = -1;
       vld_percent[l]  = 100;
       bias_period[l]  = 1;
@@ -2785,7 +2868,7 @@ module cdr_quad_tb;
     // Watchdog
     fork
       begin
-        #(test_name == "resetsweep" ? 200_000.0 : 80_000.0);
+        #(test_name == "resetsweep" ? 200_000.0 : scan_clocking ? 300_000.0 : 80_000.0);
         fail($sformatf("watchdog: test %s still running at %0t ps", test_name, $time));
         $display("BENCH FAIL watchdog");
         $finish;
@@ -2823,6 +2906,7 @@ module cdr_quad_tb;
       "floor":    test_floor();
       "saturate": test_saturate();
       "regs":     test_regs();
+      "testmode": test_testmode();
       "random":   test_random();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase

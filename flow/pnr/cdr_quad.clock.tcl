@@ -238,6 +238,17 @@ proc after_tree {block} {
         incr lane
     }
 
+    balance_bus_groups $block
+
+    # The register port's flops talk to the lanes' top registers, which
+    # shift times on one clock. Its tree is delayed to their mean.
+    set means {}
+    foreach lane {0 1 2 3} {
+        lappend means [mean_clock_arrival lclk$lane]
+    }
+    set mux_net [[[$block findInst u_rclk_mux/u_mux] findITerm Y] getNet]
+    delay_register_tree $block [root_net_of $mux_net] rclk [expr {[tcl::mathop::+ {*}$means] / 4.0}]
+
     foreach clock_pin $::sram_clock_pins {
         set sram    [$clock_pin getInst]
         set wrapper [file dirname [$sram getName]]
@@ -393,4 +404,129 @@ proc pin_latency {clock partition} {
         stop_flow "no latency of $name/lclk in the clock latency report of $clock"
     }
     return $arrival
+}
+
+proc delay_register_tree {block root_net clock target} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set start [mean_clock_arrival $clock]
+    set net $root_net
+    for {set stage 0} {$stage < 30} {incr stage} {
+        set mean [mean_clock_arrival $clock]
+        if {$mean >= $target - 10.0} {
+            break
+        }
+        set loads {}
+        set probe ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "cdr_lane"
+                && ![string match clkpin_* [[$iterm getInst] getName]]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set probe $iterm
+            }
+        }
+        if {$probe eq ""} {
+            stop_flow "no register tree load on [$net getName]"
+        }
+        set name clkdelay_${clock}_$stage
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
+            -buffer_name $name -net_name ${name}_net
+        set net [$probe getNet]
+        estimate_parasitics -placement
+    }
+    puts [format "%s: registers %.1f ps, then %.1f ps after %d delay buffers, target %.1f ps" \
+        $clock $start [mean_clock_arrival $clock] $stage $target]
+}
+
+# The tree builder gave each bus stage a tree of its own (it cloned the
+# fclk mux), and the stage next to the mux came 67 ps later than the
+# other. The earlier stage's tree is delayed at its own root net, the
+# highest net that clocks that stage alone.
+proc stage_flops_below {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend flops [$inst getName]
+        } elseif {[is_clock_buffer $inst]} {
+            lappend flops {*}[stage_flops_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $flops
+}
+
+proc stage_root_net {block pattern} {
+    set flop [lindex [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}] 0]
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+            return $net
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        set mixed 0
+        foreach name [stage_flops_below $upper] {
+            if {![string match $pattern $name]} {
+                set mixed 1
+                break
+            }
+        }
+        if {$mixed} {
+            return $net
+        }
+        set net $upper
+    }
+}
+
+proc stage_mean {block pattern} {
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+proc balance_bus_groups {block} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set west u_nb_pipe/west_q*
+    set east u_nb_pipe/east_q*
+    set west_mean [stage_mean $block $west]
+    set east_mean [stage_mean $block $east]
+    if {$west_mean < $east_mean} {
+        set early $west
+        set target $east_mean
+    } else {
+        set early $east
+        set target $west_mean
+    }
+    set net [stage_root_net $block $early]
+    set start [stage_mean $block $early]
+    for {set stage 0} {$stage < 12} {incr stage} {
+        if {[stage_mean $block $early] >= $target - 8.0} {
+            break
+        }
+        set loads {}
+        set probe ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set probe $iterm
+            }
+        }
+        set name clkdelay_[string map {u_nb_pipe/ "" _q* ""} $early]_$stage
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
+            -buffer_name $name -net_name ${name}_net
+        set net [$probe getNet]
+        estimate_parasitics -placement
+    }
+    puts [format "Bus stage %s: %.1f ps, then %.1f ps after %d delay buffers, other stage %.1f ps" \
+        $early $start [stage_mean $block $early] $stage $target]
 }
