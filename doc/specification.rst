@@ -517,12 +517,14 @@ Signals route on M2 to M7.
 The neighbor's bus passes ``nb_in`` through two stages of 544 flip-flops in
 ``nb_pipe``, first ``west_q`` and then ``east_q``, to ``nb_out``, so its
 latency stays at exactly two ``fclk`` cycles. Each stage is a fenced group
-in the band at about one third and two thirds of the die width (about
-x = 233 um and x = 466 um on the 698.98 um die), in the lane logic of
-lanes 1 and 2, placed where the wires of its two legs meet. The bus
-therefore runs in three legs of about 233 um: from the ``nb_in`` pins on
+in the band at about one third and two thirds of the die width (0.315
+and 0.720 of the 698.98 um die, x = 220 um and x = 503 um), in the lane
+logic of lanes 1 and 2, placed where the wires of its two legs meet. The
+bus therefore runs in three legs: from the ``nb_in`` pins on
 the west edge to ``west_q``, from ``west_q`` to ``east_q``, and from
-``east_q`` to the ``nb_out`` pins on the east edge. The legs stay in the
+``east_q`` to the ``nb_out`` pins on the east edge. The port legs carry
+the 450 ps port delays, so they are kept shorter than the middle leg, and
+the west box clears the monitor SRAM of lane 1. The legs stay in the
 band, because over the partitions, which route on M2 to M6, only M7 is
 free. They cross the band on M6 over the SRAMs, which block M1 to M4, and on
 M4 and M6 in a corridor about 14 um high above the monitor SRAMs. The
@@ -539,11 +541,11 @@ output about 100 ps, setup about 35 ps.
 Leg                Length    Budget at SS                                 Budget    Repeated
                                                                                     wire
 =================  ========  ===========================================  ========  =========
-nb_in to west_q    233 um    1,000 - 450 (port) - 30 (uncertainty)        485 ps    300 ps
+nb_in to west_q    220 um    1,000 - 450 (port) - 30 (uncertainty)        485 ps    282 ps
                              - 35 (setup)
-west_q to east_q   233 um    1,000 - 30 - 100 (clock to output)           835 ps    300 ps
+west_q to east_q   283 um    1,000 - 30 - 100 (clock to output)           835 ps    362 ps
                              - 35
-east_q to nb_out   233 um    1,000 - 450 - 30 - 100                       420 ps    300 ps
+east_q to nb_out   196 um    1,000 - 450 - 30 - 100                       420 ps    251 ps
 =================  ========  ===========================================  ========  =========
 
 The repeated wire is scaled from the first pass, in which the 680 um
@@ -551,7 +553,9 @@ crossing from the west edge column to the east took about 870 ps of
 repeaters at SS, or about 1.28 ps/um. Each leg is repeated by buffers of
 the ``BUFx4`` class about every 40 to 60 um, placed in the band between the
 SRAMs and in the channels. The tightest leg, ``east_q`` to ``nb_out``, keeps
-about 120 ps, which must also cover the skew between the two groups.
+about 170 ps, which must also cover the skew between the two groups. With
+the stages at one third and two thirds (233 um each) it kept about 120 ps,
+and it missed by 1.1 ps at placement in run 13.
 
 The top adds M5 straps over the SRAMs' M4 supply pins, M6 straps across
 the band outside the corridor, and M7 to M9 straps over the whole die. The
@@ -589,7 +593,9 @@ Each lane clock mux is placed at its clock port, below the partition's
 delayed to 95 ps from the port, and one towards the root of the top's tree.
 The ``rclk`` tree is delayed to the mean of the lanes' arrivals. The ``fclk``
 port is at the north middle, and its tree reaches only the two bus stage
-groups, about 117 um to either side of the port, at the same latency.
+groups, 129 um west and 154 um east of the port. The tree builder gives each
+group a tree of its own, and the earlier one is delayed at its root to the
+other after the tree is built.
 
 The top's lane registers are brought to the partitions' flat mean arrival
 of their lane by a clock ECO on the routed design, because the tree

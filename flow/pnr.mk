@@ -2,8 +2,8 @@
 # pnr.mk                  physical stages of both levels
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place cts route final gds views views-cdr_lane views-cdr_quad abstract bumps pictures FORCE
-.PHONY: check-floorplan check-floorplan-bad check-sdc-bad
+.PHONY: floorplan place cts route clock-eco final gds views views-cdr_lane views-cdr_quad abstract bumps pictures FORCE
+.PHONY: check-floorplan check-floorplan-bad check-sdc-bad clock-eco-bad
 
 PNR_DIR     := flow/pnr
 
@@ -48,14 +48,22 @@ stage_inputs.hold  = build/$(1)/4_cts.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,hold.tcl level_views.tcl stage_reports.tcl)
 stage_inputs.route = build/$(1)/4_hold.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,route.tcl level_views.tcl stage_reports.tcl)
-stage_inputs.eco   = build/$(1)/5_route.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+stage_inputs.clock_eco = build/$(1)/5_route.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
+    $(call pnr,balance.tcl latency.tcl extract.tcl level_views.tcl) constraints/$(1).func.sdc \
+    $(addprefix $(LANE_VIEWS)/,cdr_lane.v cdr_lane_SS.spef cdr_lane.func.sdc) constraints/cdr_lane.sdc
+stage_inputs.eco   = build/$(1)/$(call eco_source,$(1)).odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl) constraints/$(1).func.sdc
 stage_inputs.final = build/$(1)/5_eco.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,final.tcl level_views.tcl stage_reports.tcl)
 
+# The top's hold ECO starts from its clock ECO, the partition's from its
+# route.
+eco_source = $(if $(filter cdr_quad,$(1)),5_clock_eco,5_route)
+
 STAGES := floorplan place cts hold route eco final
 $(foreach level,cdr_lane cdr_quad,$(foreach stage,$(STAGES),\
   $(eval $(call stage_stamp,$(level).$(stage),$(call stage_inputs.$(stage),$(level)),$(FLOW_THREADS)))))
+$(eval $(call stage_stamp,cdr_quad.clock_eco,$(call stage_inputs.clock_eco,cdr_quad),$(FLOW_THREADS)))
 
 # Every stage runs in its own OpenROAD session, with run time and peak
 # memory kept beside its log. $(3) is the session's corner, $(4) more
@@ -99,10 +107,11 @@ build/$(1)/5_route.odb: $(STAMPS)/$(1).route
 
 # The ECO repairs hold on extracted parasitics, one corner a session: at
 # FF against the sign-off func SDC, where ports are timed on their own
-# clock, and at SS against the flow SDC.
+# clock, and at SS against the flow SDC. The top's clock ECO leaves the
+# extraction of its database beside it.
 build/$(1)/5_eco.odb: $(STAMPS)/$(1).eco
-	$$(call run_stage,$(1),extract_route,SS,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef)
-	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef OUTPUT_DB=build/$(1)/5_eco_FF.odb SDC=constraints/$(1).func.sdc)
+	$(if $(filter cdr_lane,$(1)),$$(call run_stage,$(1),extract_route,SS,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef))
+	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/$(call eco_source,$(1)).odb SPEF=build/$(1)/$(call eco_source,$(1)).spef OUTPUT_DB=build/$(1)/5_eco_FF.odb SDC=constraints/$(1).func.sdc)
 	$$(call run_stage,$(1),extract_eco,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef)
 	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=$$@)
 	cat build/$(1)/reports/eco_before_FF.rpt build/$(1)/reports/eco_before_SS.rpt
@@ -130,6 +139,46 @@ endef
 
 $(eval $(call level_rules,cdr_lane))
 $(eval $(call level_rules,cdr_quad))
+
+# ======================================================================
+# Clock ECO of the top's lane-register trees
+# ======================================================================
+
+# After detailed route, each lane's top registers are brought to the mean
+# of its partition's registers, flat at SS on extracted parasitics, by
+# delay at the root of their tree and ECO routing (balance.tcl). A second
+# round runs on the new extraction. A register still outside the window
+# after it is reported in clock_eco.rpt and judged by the insertion and
+# skew script.
+QUAD_CLOCK_ECO := build/cdr_quad/5_clock_eco
+BALANCE_ENV    := SDC=constraints/cdr_quad.func.sdc PARTITION_LATENCY=build/cdr_quad/reports/clock_eco_partition.rpt
+
+$(QUAD_CLOCK_ECO).odb: $(STAMPS)/cdr_quad.clock_eco
+	$(call run_stage,cdr_quad,latency_lane,SS,REPORT=build/cdr_quad/reports/clock_eco_partition.rpt)
+	$(call run_stage,cdr_quad,extract_route,SS,INPUT_DB=build/cdr_quad/5_route.odb SPEF=build/cdr_quad/5_route.spef)
+	$(call run_stage,cdr_quad,balance_1,SS,$(BALANCE_ENV) ROUND=1 INPUT_DB=build/cdr_quad/5_route.odb SPEF=build/cdr_quad/5_route.spef OUTPUT_DB=$(QUAD_CLOCK_ECO)_1.odb)
+	$(call run_stage,cdr_quad,extract_balance_1,SS,INPUT_DB=$(QUAD_CLOCK_ECO)_1.odb SPEF=$(QUAD_CLOCK_ECO)_1.spef)
+	$(call run_stage,cdr_quad,balance_2,SS,$(BALANCE_ENV) ROUND=2 INPUT_DB=$(QUAD_CLOCK_ECO)_1.odb SPEF=$(QUAD_CLOCK_ECO)_1.spef OUTPUT_DB=$(QUAD_CLOCK_ECO)_2.odb)
+	$(call run_stage,cdr_quad,extract_balance_2,SS,INPUT_DB=$(QUAD_CLOCK_ECO)_2.odb SPEF=$(QUAD_CLOCK_ECO).spef)
+	$(call run_stage,cdr_quad,balance_check,SS,$(BALANCE_ENV) ROUND=check INPUT_DB=$(QUAD_CLOCK_ECO)_2.odb SPEF=$(QUAD_CLOCK_ECO).spef)
+	cp $(QUAD_CLOCK_ECO)_2.odb $@
+	cat build/cdr_quad/reports/clock_eco.rpt
+
+# Must report FAIL on the window: the bad partition figures lie 300 ps
+# later than the routed top's lane registers can reach.
+CLOCK_ECO_BAD := build/cdr_quad/clock_eco_bad
+
+clock-eco-bad: build/cdr_quad/5_route.odb
+	mkdir -p $(CLOCK_ECO_BAD)/logs $(CLOCK_ECO_BAD)/reports
+	DESIGN=cdr_quad THREADS=$(FLOW_THREADS) CORNER=SS LANE_VIEWS=$(LANE_VIEWS) INPUT_DB=$< SPEF=$(CLOCK_ECO_BAD)/5_route.spef \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/extract.tcl > $(CLOCK_ECO_BAD)/logs/extract.log 2>&1
+	status=0; DESIGN=cdr_quad BUILD_DIR=$(CLOCK_ECO_BAD) THREADS=$(FLOW_THREADS) CORNER=SS LANE_VIEWS=$(LANE_VIEWS) \
+	  SDC=constraints/cdr_quad.func.sdc PARTITION_LATENCY=tests/cases/clock_eco_bad/partition_latency.rpt \
+	  ROUND=check INPUT_DB=$< SPEF=$(CLOCK_ECO_BAD)/5_route.spef \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/balance.tcl > $(CLOCK_ECO_BAD)/logs/balance_check.log 2>&1 || status=$$?; \
+	  grep -A6 'CLOCK ECO' $(CLOCK_ECO_BAD)/logs/balance_check.log; \
+	  test $$status -eq 0 && grep -q '^CLOCK ECO FAIL' $(CLOCK_ECO_BAD)/reports/clock_eco.rpt \
+	    && grep -q 'top registers outside' $(CLOCK_ECO_BAD)/reports/clock_eco.rpt
 
 # ======================================================================
 # Hand-off views of both levels
@@ -212,6 +261,7 @@ floorplan: build/$(DESIGN)/2_floorplan.odb
 place: build/$(DESIGN)/3_place.odb
 cts: build/$(DESIGN)/4_cts.odb
 route: build/$(DESIGN)/5_route.odb
+clock-eco: $(QUAD_CLOCK_ECO).odb
 final: build/$(DESIGN)/6_final.odb
 gds: build/$(DESIGN)/6_final.gds
 

@@ -1,0 +1,530 @@
+# ----------------------------------------------------------------------
+# balance.tcl             top lane clock ECO to the partition mean
+# ----------------------------------------------------------------------
+
+set script_dir [file dirname [file normalize [info script]]]
+set design     $::env(DESIGN)
+set build_dir  $::env(BUILD_DIR)
+set sdc_file   $::env(SDC)
+set round      $::env(ROUND)
+set_thread_count $::env(THREADS)
+
+source $script_dir/checks.tcl
+source $script_dir/$design.settings.tcl
+
+# The window keeps skew across levels at 100 ps. Delay cells are taken
+# largest first, at most 12 a lane.
+set clock_eco_across_skew_ps 100
+set clock_eco_tolerance_ps   8
+set clock_eco_max_cells      12
+set clock_eco_delay_cells    {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+
+# ======================================================================
+# Routed database with its extraction
+# ======================================================================
+
+source $script_dir/platform.tcl
+source $script_dir/level_views.tcl
+read_db $::env(INPUT_DB)
+source $script_dir/rc.tcl
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_spef $::env(SPEF)
+
+# ======================================================================
+# Partition figures
+# ======================================================================
+
+# Arrivals behind the partition's first lclk gate, from its own views
+# (latency.tcl). Added to the arrival at each partition pin here, they
+# give the partition registers flat from the top port.
+set partition_file $::env(PARTITION_LATENCY)
+if {![file readable $partition_file]} {
+    stop_flow "partition latency report $partition_file not found"
+}
+set stream [open $partition_file r]
+set partition_text [read $stream]
+close $stream
+foreach key {min_ps mean_ps max_ps registers} {
+    if {![regexp -line "^$key\\s+(\[0-9.\]+)\\s*$" $partition_text -> value]} {
+        stop_flow "no $key in $partition_file"
+    }
+    dict set internal $key $value
+}
+if {[dict get $internal registers] == 0} {
+    stop_flow "no partition registers in $partition_file"
+}
+
+# ======================================================================
+# Arrivals
+# ======================================================================
+
+set lanes {0 1 2 3}
+
+proc midway {pin edge} {
+    set early [get_property $pin arrival_min_$edge]
+    set late  [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Every register clock pin of the top on a lane clock, as {pin edge
+# edge_time}. Clock gates, SRAMs and the partitions are left out, as in
+# the insertion script.
+proc lane_register_pins {} {
+    set pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set inst [get_cells -of_objects $pin]
+        set cell [get_property $inst ref_name]
+        if {[string match ICG* $cell] || [string match fakeram* $cell] || [[sta::sta_to_db_inst $inst] isBlock]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || ![regexp {^lclk(\d)$} [get_name [lindex $clocks 0]] -> lane]} {
+            continue
+        }
+        set clock [lindex $clocks 0]
+        if {[regexp {^(SDFL|DFFL|DLL)} $cell]} {
+            dict lappend pins $lane [list $pin fall [expr {[get_property $clock period] / 2.0}]]
+        } elseif {[regexp {^(SDFH|DFFH|DFFASRH|ASYNC_DFFH|DHL)} $cell]} {
+            dict lappend pins $lane [list $pin rise 0.0]
+        } else {
+            stop_flow "register [get_full_name $inst] of unknown cell $cell"
+        }
+    }
+    return $pins
+}
+
+proc arrivals {items} {
+    set values {}
+    foreach item $items {
+        lassign $item pin edge edge_time
+        set arrival [midway $pin $edge]
+        if {$arrival eq ""} {
+            stop_flow "no arrival at [get_full_name $pin]"
+        }
+        lappend values [list [expr {$arrival - $edge_time}] [get_full_name $pin]]
+    }
+    return [lsort -real -index 0 $values]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}[lmap item $values {lindex $item 0}]] / double([llength $values])}]
+}
+
+set register_pins [lane_register_pins]
+foreach lane $lanes {
+    if {![dict exists $register_pins $lane]} {
+        stop_flow "no top register on lclk$lane"
+    }
+}
+
+# Each lane's figures on the extracted parasitics: top registers, the
+# partition flat, and the window that keeps skew across the levels
+# within its limit.
+proc measure {} {
+    global lanes register_pins internal clock_eco_across_skew_ps
+    set figures [dict create]
+    foreach lane $lanes {
+        set values [arrivals [dict get $register_pins $lane]]
+        set pin_arrival [midway [get_pins u_lane$lane/lclk] rise]
+        if {$pin_arrival eq ""} {
+            stop_flow "no arrival at u_lane$lane/lclk"
+        }
+        set partition_min  [expr {$pin_arrival + [dict get $internal min_ps]}]
+        set partition_mean [expr {$pin_arrival + [dict get $internal mean_ps]}]
+        set partition_max  [expr {$pin_arrival + [dict get $internal max_ps]}]
+        set low  [expr {$partition_max - $clock_eco_across_skew_ps}]
+        set high [expr {$partition_min + $clock_eco_across_skew_ps}]
+        set outside 0
+        foreach item $values {
+            if {[lindex $item 0] < $low || [lindex $item 0] > $high} {
+                incr outside
+            }
+        }
+        set earliest [lindex $values 0 0]
+        set latest   [lindex $values end 0]
+        dict set figures $lane [dict create registers [llength $values] mean [mean_of $values] \
+            min $earliest max $latest earliest_pin [lindex $values 0 1] latest_pin [lindex $values end 1] \
+            pin $pin_arrival partition_min $partition_min partition_mean $partition_mean \
+            partition_max $partition_max low $low high $high outside $outside \
+            level_skew [expr {$latest - $earliest}] \
+            across_skew [expr {max($latest, $partition_max) - min($earliest, $partition_min)}]]
+    }
+    return $figures
+}
+
+proc figure_line {label lane figures} {
+    set row [dict get $figures $lane]
+    return [format "%-6s %-8s %5d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %5.1f-%5.1f %5d" \
+        lclk$lane $label [dict get $row registers] [dict get $row mean] [dict get $row min] [dict get $row max] \
+        [dict get $row level_skew] [dict get $row pin] [dict get $row partition_mean] \
+        [expr {[dict get $row partition_max] - [dict get $row partition_min]}] [dict get $row across_skew] \
+        [dict get $row low] [dict get $row high] [dict get $row outside]]
+}
+
+set figures [measure]
+set labels [dict create 1 before 2 round1 check round2]
+set label [dict get $labels $round]
+set stream [open $build_dir/reports/clock_eco_$label.dat w]
+puts $stream $figures
+close $stream
+foreach lane $lanes {
+    puts [figure_line $label $lane $figures]
+}
+
+# ======================================================================
+# Report and verdict after the last round
+# ======================================================================
+
+set table_header [format "%-6s %-8s %5s %7s %7s %7s %7s %7s %7s %7s %7s  %-11s %5s" \
+    domain state regs mean min max skew pin part part_sk across window out]
+
+if {$round eq "check"} {
+    set lines [list "clock ECO of the top lane-register trees, corner $corner, flat from the lane clock ports" \
+        "top registers on [file tail $::env(SPEF)]; partitions: pin arrival at the top plus [file tail $partition_file]" \
+        "mean, min, max: top registers; pin: partition lclk pin; part: partition register mean; part_sk: its spread" \
+        "skew: top registers; across: both levels; window: partition latest - $clock_eco_across_skew_ps ps to earliest + $clock_eco_across_skew_ps ps" \
+        "" $table_header]
+    set faults {}
+    set data_faults {}
+    foreach lane $lanes {
+        set row [dict get $figures $lane]
+        if {[dict get $row outside] > 0} {
+            lappend faults [format "lclk%d: %d top registers outside %.1f to %.1f ps (%.1f to %.1f ps, latest %s)" \
+                $lane [dict get $row outside] [dict get $row low] [dict get $row high] \
+                [dict get $row min] [dict get $row max] [dict get $row latest_pin]]
+        }
+    }
+
+    # Figures of the earlier rounds
+    set history [dict create]
+    foreach state {before round1 round2} {
+        set data_file $build_dir/reports/clock_eco_$state.dat
+        if {![file readable $data_file]} {
+            lappend faults "no figures of $state in $data_file"
+            lappend data_faults "no figures of $state in $data_file"
+            continue
+        }
+        set stream [open $data_file r]
+        dict set history $state [read $stream]
+        close $stream
+    }
+    foreach lane $lanes {
+        dict for {state rows} $history {
+            lappend lines [figure_line $state $lane $rows]
+        }
+    }
+    lappend lines ""
+    foreach edits_file [lsort [glob -nocomplain $build_dir/reports/clock_eco_edits_*.rpt]] {
+        set stream [open $edits_file r]
+        lappend lines {*}[split [string trim [read $stream]] "\n"]
+        close $stream
+    }
+    lappend lines "" "CLOCK ECO [expr {[llength $faults] ? {FAIL} : {PASS}}]" {*}[lmap fault $faults {string cat "  " $fault}]
+    set stream [open $build_dir/reports/clock_eco.rpt w]
+    puts $stream [join $lines "\n"]
+    close $stream
+    puts [join $lines "\n"]
+    if {[llength $data_faults] > 0} {
+        stop_flow "clock ECO: [llength $data_faults] faults, see $build_dir/reports/clock_eco.rpt"
+    }
+    exit 0
+}
+
+# ======================================================================
+# Shift of each lane
+# ======================================================================
+
+# The mean goes to the partition mean, unless that puts a register out
+# of the window; then it is shifted just enough to fit, or centred when
+# the spread is wider than the window. The second round changes only the
+# lanes that still have a register outside.
+set shifts [dict create]
+
+# A trial run may move a lane's aim in the first round (CLOCK_ECO_OFFSET,
+# pairs of lane and ps), for example to add delay to a padded tree.
+set offsets [expr {[info exists ::env(CLOCK_ECO_OFFSET)] ? $::env(CLOCK_ECO_OFFSET) : {}}]
+foreach lane $lanes {
+    set row [dict get $figures $lane]
+    if {$round == 2 && [dict get $row outside] == 0} {
+        continue
+    }
+    set shift [expr {[dict get $row partition_mean] - [dict get $row mean]}]
+    set lowest  [expr {[dict get $row low] - [dict get $row min]}]
+    set highest [expr {[dict get $row high] - [dict get $row max]}]
+    if {$lowest <= $highest} {
+        set shift [expr {min(max($shift, $lowest), $highest)}]
+    } else {
+        set shift [expr {($lowest + $highest) / 2.0}]
+    }
+    if {$round == 1 && [dict exists $offsets $lane]} {
+        set shift [expr {$shift + [dict get $offsets $lane]}]
+    }
+    if {abs($shift) > $clock_eco_tolerance_ps} {
+        dict set shifts $lane $shift
+    }
+}
+
+set edits [open $build_dir/reports/clock_eco_edits_$round.rpt w]
+if {$round == 1 && [dict size $offsets] > 0} {
+    puts $edits "round 1: trial offsets on the aim (lane ps): $offsets"
+}
+if {[dict size $shifts] == 0} {
+    puts $edits "round $round: no change"
+    close $edits
+    puts "Round $round: no change"
+    write_db $::env(OUTPUT_DB)
+    exit 0
+}
+
+# ======================================================================
+# Delay at the tree roots
+# ======================================================================
+
+# The new cells and wires have no extracted parasitics, so every step is
+# judged on placement estimates. Each lane keeps the offset between its
+# extracted and estimated mean: the root edits leave the tree below them
+# as it is, and the offset with it.
+global_route -start_incremental
+estimate_parasitics -placement
+
+proc estimated_mean {lane} {
+    global register_pins
+    return [mean_of [arrivals [dict get $register_pins $lane]]]
+}
+
+# The first buffer of a lane's register branch after its clock mux, past
+# the delay cells of earlier rounds. The other branch is the chain that
+# ends on the partition pin.
+proc root_buffer {lane} {
+    global block
+    set mux [$block findInst u_lclk${lane}_mux/u_mux]
+    if {$mux eq "NULL"} {
+        stop_flow "clock mux u_lclk${lane}_mux/u_mux not found"
+    }
+    set found {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        while {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set loads [lsearch -all -inline -not [[[$inst getFirstOutput] getNet] getITerms] [$inst getFirstOutput]]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+        }
+        if {![[$inst getMaster] isBlock]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    if {[llength $found] != 1} {
+        stop_flow "lclk$lane: [llength $found] register branches after the clock mux, 1 expected"
+    }
+    set inst [lindex $found 0]
+    while {[string match clkeco_* [$inst getName]]} {
+        set output [$inst getFirstOutput]
+        set inst [[lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0] getInst]
+    }
+    return $inst
+}
+
+# Padding of the tree build and delay cells of earlier rounds, newest
+# first.
+proc delay_cells {lane} {
+    global block
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp "^clkeco_lclk${lane}_(\\d+)_(\\d+)" $name -> stage_round index]} {
+            lappend cells [list 1 $stage_round $index $inst]
+        } elseif {[regexp "^clkdelay_lclk${lane}_(\\d+)" $name -> index]} {
+            lappend cells [list 0 0 $index $inst]
+        }
+    }
+    set cells [lsort -decreasing -integer -index 2 $cells]
+    set cells [lsort -decreasing -integer -index 1 $cells]
+    set cells [lsort -decreasing -integer -index 0 $cells]
+    return [lmap item $cells {lindex $item 3}]
+}
+
+# A buffer is taken out by moving its loads onto its input net.
+proc bypass {inst} {
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst getFirstOutput] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    return $input_net
+}
+
+set delay_masters [lmap name $clock_eco_delay_cells {[ord::get_db] findMaster $name}]
+set new_cells {}
+set touched_nets {}
+
+foreach {lane shift} $shifts {
+    set extracted [dict get $figures $lane mean]
+    set offset [expr {$extracted - [estimated_mean $lane]}]
+    set target [expr {$extracted + $shift}]
+    set removed 0
+    set added {}
+
+    # Late: padding and earlier delay cells out first
+    foreach inst [delay_cells $lane] {
+        if {[estimated_mean $lane] + $offset - $target <= $clock_eco_tolerance_ps} {
+            break
+        }
+        lappend touched_nets [[bypass $inst] getName]
+        incr removed
+        estimate_parasitics -placement
+    }
+
+    # Early: delay cells ahead of the root buffer, the longest that fits.
+    # There the chain sees only short wires, and the root buffer still
+    # drives the long wire to the tree, whose estimate is furthest off.
+    set root [root_buffer $lane]
+    set location [lmap value [$root getLocation] {expr {$value / 1000.0}}]
+    set index 0
+    while {[estimated_mean $lane] + $offset < $target - $clock_eco_tolerance_ps && $index < $clock_eco_max_cells} {
+        set short [expr {$target - [estimated_mean $lane] - $offset}]
+        set name clkeco_lclk${lane}_${round}_$index
+        insert_buffer -buffer_cell [lindex $clock_eco_delay_cells 0] -load_pins [get_pins [$root getName]/A] \
+            -location $location -buffer_name $name -net_name ${name}_net
+        set inst [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+        if {![string match ${name}* [$inst getName]]} {
+            stop_flow "delay cell $name not found ahead of [$root getName]"
+        }
+        estimate_parasitics -placement
+
+        # An overshoot beyond the tolerance tries the shorter cells, and
+        # the last cell goes again if it overshoots more than it gains.
+        foreach master [lrange $delay_masters 1 end] {
+            if {[estimated_mean $lane] + $offset <= $target + $clock_eco_tolerance_ps} {
+                break
+            }
+            $inst swapMaster $master
+            estimate_parasitics -placement
+        }
+        if {[estimated_mean $lane] + $offset - $target > $short} {
+            lappend touched_nets [[bypass $inst] getName]
+            estimate_parasitics -placement
+            break
+        }
+        lappend new_cells $inst
+        lappend added [[$inst getMaster] getName]
+        incr index
+    }
+
+    set estimate [expr {[estimated_mean $lane] + $offset}]
+    set message [format "round %s lclk%d: top mean %.1f ps (%.1f to %.1f), partitions %.1f ps, window %.1f to %.1f ps; shift %+.1f ps to %.1f ps: %d delay cells removed, %d added (%s), estimate %.1f ps" \
+        $round $lane $extracted [dict get $figures $lane min] [dict get $figures $lane max] \
+        [dict get $figures $lane partition_mean] [dict get $figures $lane low] [dict get $figures $lane high] \
+        $shift $target $removed [llength $added] [join $added " "] $estimate]
+    if {$estimate > $target + $clock_eco_tolerance_ps && [llength $added] == 0} {
+        append message [format ", %.1f ps late with no delay cell left at its root" [expr {$estimate - $target}]]
+    }
+    puts $edits $message
+    puts $message
+}
+close $edits
+if {[llength $new_cells] == 0 && [llength $touched_nets] == 0} {
+    puts "Round $round: no delay cell left to remove"
+    write_db $::env(OUTPUT_DB)
+    exit 0
+}
+
+# ======================================================================
+# Placement of the new cells
+# ======================================================================
+
+# Only the new cells move: every other placed cell is locked around the
+# legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# ECO routing of the changed clock nets
+# ======================================================================
+
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets [$net getName]
+        }
+    }
+}
+
+# Nets merged by a later bypass in the same lane are gone by now.
+set touched_nets [lmap name [lsort -unique $touched_nets] {$block findNet $name}]
+set touched_nets [lsearch -all -inline -not -exact $touched_nets NULL]
+foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Round $round: [llength $new_cells] delay cells placed, [llength $touched_nets] clock nets rerouted: [join [lmap net $touched_nets {$net getName}] { }]"
+
+global_route -end_incremental -allow_congestion
+
+# Detailed route on a routed top can stop on a pin without access point
+# (DRT-1231) of a net that was not touched. That net loses its wire as
+# well, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+    set status [catch {tee -variable route_log \
+        [list detailed_route -output_drc $build_dir/reports/clock_eco_drc_$round.rpt -verbose 1]} message]
+    if {!$status} {
+        break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 3 || [llength $blocked] == 0} {
+        stop_flow "clock ECO detailed route, attempt $attempt: $message"
+    }
+    foreach {line pin_name} $blocked {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            stop_flow "clock ECO detailed route: no routed net on $pin_name (DRT-1231)"
+        }
+        puts "Round $round: DRT-1231 on $pin_name, wire of [[$iterm getNet] getName] destroyed"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+}
+
+set drc_count 0
+set stream [open $build_dir/reports/clock_eco_drc_$round.rpt r]
+foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type*" [string trim $line]]} {
+        incr drc_count
+    }
+}
+close $stream
+puts "Round $round: $drc_count routing violations"
+set edits [open $build_dir/reports/clock_eco_edits_$round.rpt a]
+puts $edits "round $round: [llength $new_cells] cells placed, [llength $touched_nets] nets rerouted, $drc_count routing violations"
+close $edits
+
+check_supply_pins $block
+write_db $::env(OUTPUT_DB)
