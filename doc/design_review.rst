@@ -191,8 +191,9 @@ means that no run has covered the row yet.
        class, 5.14% of the top's 13.07% of hold buffers (run 12).
      - S
      - The two stages are fenced groups in the band at about one third and
-       two thirds of the die width. Each leg is about 233 um, about 300 ps
-       at SS against 485 ps, 835 ps and 420 ps, and the ``fclk`` tree
+       two thirds of the die width (0.315 and 0.720). The legs are 220,
+       283 and 196 um, about 280, 360 and 250 ps at SS against 485 ps,
+       835 ps and 420 ps, and the ``fclk`` tree
        reaches only the two groups (specification 7.2 and 8).
      - Sign-off setup at SS on the three legs and hold at FF on ``nb_in``;
        insertion and skew script for ``fclk``; hold-buffer script, port

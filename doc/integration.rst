@@ -35,7 +35,7 @@ scan_clk    tester                                        10 ns     every regist
 ==========  ============================================  ========  ================================
 
 The half-rate clock ``hclk`` of each lane is made inside its partition by
-dividing ``lclk`` by two. It reaches no port, and the chip neither drives
+a clock gate on ``lclk`` that passes every second edge. It reaches no port, and the chip neither drives
 nor times it. In shift mode ``hclk`` carries the scan clock undivided.
 
 The block's clock insertion is part of its port timing, because the port
@@ -161,9 +161,9 @@ across levels. Chains 0 to 63 run through the partitions (chain 16 i + j
 through chain j of lane i), chains 64 to 67 hold the top's falling-edge
 flip-flops of each lane, chains 68 to 71 the two stages of the neighbor's
 bus, and chain 72 the register port. The order inside each chain is given
-in the specification, section 6. Chains 64 to 67 end on falling-edge
-flip-flops, so their ``scan_out`` changes after the falling edge of
-``scan_clk``, while every other chain's changes after the rising edge.
+in the specification, section 6. Every chain ends on a rising-edge
+flip-flop, so every ``scan_out`` changes after the rising edge of
+``scan_clk``.
 
 The use of ``test_mode`` and ``scan_en`` in the two modes is given in the
 following table.
@@ -176,7 +176,9 @@ shift    1            1 while the chains shift       scan_clk at 100 MHz reaches
 =======  ===========  =============================  ===============================================
 
 ``test_mode`` switches the clock mux at the root of every functional clock
-to ``scan_clk`` and makes each lane's divider pass its clock undivided. The
+to ``scan_clk`` and makes each lane's divider pass its clock undivided. It
+must change only while every clock is stopped, because the muxes have no
+glitch protection. Its paths are not timed in either mode. The
 shift sign-off leaves ``scan_en`` free, so paths with ``scan_en`` at 0 are
 also timed on ``sclk`` at 100 MHz.
 
@@ -233,11 +235,11 @@ _FF.spef
 
 The Liberty views are written with an SDC that has no ``set_driving_cell``,
 because a driving cell on a clock port would be counted into every arc and
-make hold at the next level look better than it is. The mode SDCs source
-the level's flow SDC (``constraints/<level>.sdc``) from the repository's
-root, and the flow SDC sources the sign-off command's SDC procedures
-(``at_mean_arrival``) from its installation, so the SDCs are read in a
-checkout on a machine with that command.
+make hold at the next level look better than it is. The mode SDCs of the
+views hold the level's flow SDC in place of the line that sources it, so
+each reads on its own. The flow SDC sources the sign-off command's SDC
+procedures (``at_mean_arrival``) from its installation, so the SDCs are
+read on a machine with that command.
 
 9. Open Items
 =============

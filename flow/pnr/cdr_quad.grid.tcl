@@ -87,6 +87,33 @@ foreach {stage fraction pattern} [list west [lindex $bus_stage_fractions 0] u_nb
     }
 }
 
+# ======================================================================
+# Lane reset synchronizers in the band
+# ======================================================================
+
+# Left to the placer, a lane's reset synchronizer sat at its port in the
+# south strip, and the lane's top tree reached it round the partition,
+# 125 ps after the tree's mean. Its flops are held to the band above
+# their partition, where the rest of the lane's top registers are. The
+# port's wire to them is bounded by the reset's maximum delay.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set box [[$block findInst u_lane$lane] getBBox]
+    set region [odb::dbRegion_create $block lane_reset_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [$core yMax]
+    set group [odb::dbGroup_create $region lane_reset_$lane]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[string match u_lane${lane}_rst/* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            $group addInst $inst
+            incr flops
+        }
+    }
+    if {$flops != 3} {
+        stop_flow "$flops flops in u_lane${lane}_rst, 3 expected"
+    }
+}
+
 set bus_bottom  $monitor_top
 set bus_top     [expr {$monitor_top + round($corridor_height_um * $dbu)}]
 set bus_keepout [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
