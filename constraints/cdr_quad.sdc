@@ -227,19 +227,19 @@ if {$sdc_mode ne "shift"} {
 # Resets
 # ======================================================================
 
-# The lane and register port resets are asynchronous. They clear only the
-# first two stages of the reset synchronizers, inside the partitions too,
-# which release on a clock edge, so their paths are bounded in length and
-# have no hold check. fab_rst_n drives no logic and needs no constraint.
-# test_mode switches the clock muxes, so the tester changes it only with
-# the clocks stopped, and each sign-off mode holds it by case analysis. In
-# the flow it is free, and into each partition it sets the divider's
-# enable flop asynchronously: that path is bounded like a reset's.
 if {$sdc_mode eq "flow"} {
+  # test_mode switches the clock muxes, so the tester changes it only with
+  # the clocks stopped, and each sign-off mode holds it by case analysis.
+  # In the flow it is free, and into each partition it sets the divider's
+  # enable flop asynchronously: that path is bounded like a reset's.
   set_max_delay 900 -ignore_clock_latency -from [get_ports test_mode]
   set_false_path -hold -from [get_ports test_mode]
 }
 
+# The lane and register port resets are asynchronous. They clear only the
+# first two stages of the reset synchronizers, inside the partitions too,
+# which release on a clock edge, so their paths are bounded in length and
+# have no hold check. fab_rst_n drives no logic and needs no constraint.
 set reset_ports [get_ports {l0_rst_n l1_rst_n l2_rst_n l3_rst_n reg_rst_n}]
 set_max_delay 900 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -94,13 +94,18 @@ foreach {stage fraction pattern} [list west [lindex $bus_stage_fractions 0] u_nb
 # Left to the placer, a lane's reset synchronizer sat at its port in the
 # south strip, and the lane's top tree reached it round the partition,
 # 125 ps after the tree's mean. Its flops are held to the band above
-# their partition, where the rest of the lane's top registers are. The
+# their partition, where the lane's top tree starts, in a box of 40 by
+# 20 um that keeps clear of the bus stage boxes: the detailed placer could
+# not legalise a bus flop where two regions overlapped (DPL-0017). The
 # port's wire to them is bounded by the reset's maximum delay.
+set reset_half [expr {20 * $dbu}]
 for {set lane 0} {$lane < 4} {incr lane} {
     set box [[$block findInst u_lane$lane] getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
     set region [odb::dbRegion_create $block lane_reset_$lane]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [$core yMax]
+    odb::dbBox_create $region [expr {$center - $reset_half}] [$box yMax] \
+        [expr {$center + $reset_half}] [expr {[$box yMax] + $reset_half}]
     set group [odb::dbGroup_create $region lane_reset_$lane]
     set flops 0
     foreach inst [$block getInsts] {
