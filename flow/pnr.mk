@@ -193,9 +193,16 @@ view_files = $(addprefix build/$(1)/views/$(1),.lef .v .gds .sdc .func.sdc .shif
 LANE_HANDOFF := $(LANE_VIEWS)/cdr_lane.v $(foreach corner,$(CORNERS),$(LANE_VIEWS)/cdr_lane_$(corner).spef) \
                 $(LANE_VIEWS)/cdr_lane.sdc $(LANE_VIEWS)/cdr_lane.func.sdc $(LANE_VIEWS)/cdr_lane.shift.sdc
 
+# write_timing_model writes no arc for a path launched or captured on
+# hclk, the clock generated behind the divider's gate (scan_out[0] to [3]
+# had none). For the timing views the hclk registers are left on lclk,
+# which reaches them through the gate with the same delays.
 define view_rules
 build/$(1)/abstract.sdc: constraints/$(1).sdc
-	grep -v '^ *set_driving_cell' $$< > $$@
+	grep -v '^ *set_driving_cell' $$< \
+	  | sed -e '/create_generated_clock -name hclk/,/set_clock_uncertainty -hold .*hclk/d' \
+	        -e 's/-group {lclk hclk}/-group {lclk}/' > $$@
+	! grep -n 'hclk\]\|-name hclk\|lclk hclk' $$@
 
 build/$(1)/views/$(1).lef: build/$(1)/6_final.odb $(PNR_DIR)/abstract_lef.tcl
 	mkdir -p build/$(1)/views build/$(1)/logs
