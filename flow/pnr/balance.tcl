@@ -324,6 +324,12 @@ proc root_buffer {lane} {
             lappend found [$iterm getInst]
         }
     }
+    # Timing repair may rebuffer the partition pin's branch, so the root
+    # buffer of the register tree is taken by its name when several
+    # branches remain.
+    if {[llength $found] > 1} {
+        set found [lmap inst $found {expr {[string match clk*root_* [$inst getName]] || [string match clkeco_* [$inst getName]] ? $inst : [continue]}}]
+    }
     if {[llength $found] != 1} {
         stop_flow "lclk$lane: [llength $found] register branches after the clock mux, 1 expected"
     }

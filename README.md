@@ -132,8 +132,10 @@ generators.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, the floorplan check, and the bad cases of every own check |
 | `make signoff` | both levels from their netlists to GDS (partition first, with its views), the sign-off command on each, then the own checks |
-| `make build/cdr_lane/6_final.gds views` | the partition to GDS and its hand-off views in `build/cdr_lane/views` |
-| `make build/cdr_quad/6_final.gds` | the top to GDS on the partition's views |
+| `make build/cdr_lane/6_final.gds abstract` | the partition to GDS and the views that the top is built on |
+| `make build/cdr_quad/6_final.gds` | the top to GDS on the partition's views, through its clock ECO after detailed route |
+| `make views` | the hand-off views of both levels in `build/<level>/views`: GDS, LEF, Liberty SS TT FF, netlist, SPEF, mode SDCs, hold-buffer report |
+| `make proofs`, `make proofs-bad` | the equivalence proofs of surviving mutants, and their bad cases |
 | `make own-checks` | scan shift and four-state reset simulations, flat timing, insertion and skew, hold-buffer classes, SLVT share, and the floorplan check on the final databases |
 | `make pictures`, `make bumps` | layout pictures in `doc/images`, and the top's bump feed points in `signoff/cdr_quad.bumps.toml` |
 | `make synth DESIGN=cdr_lane` | synthesis of one level into `build/<level>/1_synth.v` |
@@ -142,8 +144,9 @@ generators.
 
 Each physical stage runs in an OpenROAD session of its own on 8 threads,
 with one corner loaded: the clock tree and setup repair at SS, hold repair
-at FF and then SS, setup repair at global route, and a hold ECO on
-extracted parasitics at FF and SS. Where the `signoff` command does not
+at FF and then SS, setup repair at global route, at the top a clock ECO
+that brings each lane's top registers to its partition's mean on
+extracted parasitics, and a hold ECO on extracted parasitics at FF and SS. Where the `signoff` command does not
 measure, own scripts stand in (`scripts/netsim`, `scripts/sta`,
 `scripts/check_floorplan.tcl`), each with a bad case in CI that it must
 fail.
@@ -158,4 +161,6 @@ when the content of their inputs changes.
 | `doc/specification.rst` | data path, arithmetic, timing, clocks, resets, floorplan, clock trees |
 | `doc/interface.rst` | ports, registers, register port protocol, collisions and resets |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
+| `doc/integration.rst` | clocks, resets, pins, port budgets, power feed, test and views for chip integration |
+| `doc/release_notes.rst` | contents, figures and open items of release 1.0 |
 | `runs/` | the run table and a record of each run that decided something |
