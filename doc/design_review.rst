@@ -197,7 +197,9 @@ means that no run has covered the row yet.
        reaches only the two groups (specification 7.2 and 8).
      - Sign-off setup at SS on the three legs and hold at FF on ``nb_in``;
        insertion and skew script for ``fclk``; hold-buffer script, port
-       class. State: open, no run yet.
+       class. Run 15: bus setup -178 -> -65.5 ps (east leg still misses),
+       ``nb_in`` hold -82.3 ps at SS, fclk 354.1 ps latest and 130.6 ps
+       skew (open); top hold buffers 2.91% (met).
    * - 16
      - The divider flop, its select inverter and the AO22 take about
        125 ps before the ``hclk`` tree, so the partition's ``hclk`` stands at
@@ -225,7 +227,8 @@ means that no run has covered the row yet.
        partitions' flat mean by a clock ECO on the routed design (row R2,
        specification 8).
      - Insertion and skew script, flat, on the final extraction; flat
-       timing script. State: open, no run yet.
+       timing script. Run 15: top lane means 291.0 to 316.3 ps, within
+       6 ps of their partitions'; lane 2 spread 194.5 ps (open).
    * - 18
      - Chains mix lane, ``fclk`` and ``rclk`` flops and are headed by the
        top's falling-edge flops. 20 chains end on ``fclk`` or ``rclk`` flops
@@ -241,7 +244,8 @@ means that no run has covered the row yet.
        ``scan_out`` are 73 bits wide (specification 6).
      - Sign-off ``crossings``, ``equiv`` and ``rtl`` at the top; scan shift
        simulation through every chain; floorplan check (chains at most
-       400); hold-buffer script, scan class. State: open, no run yet.
+       400); hold-buffer script, scan class. Run 15: ``crossings``,
+       ``equiv`` and ``rtl`` pass, 73 chains shift, longest 272 flops.
 
 4. Review of the Revision
 =========================
@@ -298,4 +302,6 @@ the chain lengths were worked through and held.
        extracted again. The ECO runs once more if any top lane register
        lies outside 234 to 396 ps. Hold repair follows it (specification 8).
      - Insertion and skew script on the final extraction of the top,
-       within and across levels, at SS and FF. State: open, no run yet.
+       within and across levels, at SS (run 15: lanes 0, 1 and 3 within
+       the window after one round; lane 2, 8 registers outside, open).
+       The script was not run at FF.

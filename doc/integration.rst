@@ -11,7 +11,7 @@ Quad CDR: Chip Integration Notes
 
 ``cdr_quad`` is a hard block that holds four lane partitions ``cdr_lane``,
 eight SRAMs, the register port and the neighbor's bus. The chip places 128
-copies of it. The die measures 698.98 um by 146.34 um (run 12). The block
+copies of it. The die measures 698.98 um by 146.34 um (run 15). The block
 routes its signals on M2 to M7 and its power grid on M1 to M9, with the
 supply pins on M9. The partitions inside it use M2 to M6.
 
@@ -134,7 +134,7 @@ centred 8 um from the west and south edges. Each bump is given as a 16 um pad on
 point, and feeds every strap of its net under the pad. The feed points are
 written by ``make bumps`` (``scripts/bumps.py``) into
 ``signoff/cdr_quad.bumps.toml``, 72 ``VDD`` and 51 ``VSS`` pads on the die of
-run 12. The chip's bump map must give each quad at least this feed.
+run 15. The chip's bump map must give each quad at least this feed.
 
 The static drop limit of 3% a rail is shared as 0.6% in the partition and
 2.4% in the top, because the drops of the two levels add. Each SRAM is
@@ -145,11 +145,10 @@ figures. The power and drop figures are given in the following table.
 ==============================  ==============================  ============
 Figure                          Value                           Run
 ==============================  ==============================  ============
-power, cdr_lane (workload, TT)  7.25 mW                         11
-power, cdr_quad (sign-off)      113.9 mW, SRAMs at 4 mW each    12
-static drop, cdr_lane           0.25% (limit 0.6%)              11
-static drop, cdr_quad           2.42% VDD, 2.46% VSS            12
-                                (limit 2.4%)
+power, cdr_lane (workload, TT)  9.10 mW                         14
+power, cdr_quad (sign-off)      116.9 mW, SRAMs at 4 mW each    15
+static drop, cdr_lane           0.32% (limit 0.6%)              14
+static drop, cdr_quad           2.00% (limit 2.4%)              15
 ==============================  ==============================  ============
 
 6. Test
@@ -244,51 +243,33 @@ read on a machine with that command.
 9. Open Items
 =============
 
-.. note::
-
-   This section stands as of runs 11 and 12 (``signoff/pending`` and the
-   README at commit 3558d93). It is replaced by the open items of the
-   release run at release.
-
-The design is not signed off. The items that are open are listed in the
-following table.
+The partition is signed off (run 14). The top, and so the block, is not
+signed off: the items in the following table are open after its release
+run (run 15, commit f8c2f8a).
 
 ==========================================  ==========================================  ========
 Item                                        Figure against target                       Run
 ==========================================  ==========================================  ========
-cdr_lane sign-off ``rtl``                   2 of 3,868 registers reported to differ     09, 11
-                                            from the RTL (tree valid stages that the
-                                            check's own synthesis merges)
-cdr_lane lclk insertion                     latest register 252.4 ps against 250 ps     09, 11
-cdr_lane hclk insertion                     latest register 385.5 ps against 320 ps     06-11
-cdr_quad sign-off ``slack``                 setup -178 ps at SS (bus), hold -131 ps at  12
-                                            FF in shift (register port into lane 3)
-cdr_quad sign-off ``electrical``            slew over 0.32 ns on 245 pins at SS, worst  12
-                                            0.499 ns
-cdr_quad sign-off ``clocks``                port skew 47.8 to 51.6 ps against 45.2 ps   12
-                                            (lane clocks), 55.2 ps against 50 ps
-                                            (fclk); clock slew 186.8 ps at TT
-cdr_quad sign-off ``crossings``             20 chains end on fclk or rclk flops         12
-cdr_quad sign-off ``equiv`` and ``rtl``     40 partition scan inputs fed from the       10, 12
-                                            top's chain heads, not from their ports
-cdr_quad sign-off ``ir``                    2.42% VDD, 2.46% VSS against 2.4%           12
-cdr_quad sign-off ``gatesim``               tool row: the check's random start of the   12
-                                            partition RTL; the own four-state reset
-                                            simulation stands in and passes
-flat timing, both levels                    SS func setup -326 ps; SS shift hold        12
-                                            -45 ps; FF func hold -7.4 ps; FF shift
-                                            hold -131.5 ps
-hold-buffer area, cdr_quad                  13.07% against 8%                           12
-insertion and skew, flat                    top lane registers 403 to 521 ps mean,      12
-                                            209 to 322 ps across levels against
-                                            100 ps; hclk 466.8 ps against 420 ps;
-                                            fclk 502.5 ps and 129.4 ps of skew;
-                                            partition pins 104.9 to 106.3 ps against
-                                            100 ps
-divider test path                           not simulated: the testbench drives         --
-                                            test_mode at 0 only
-mutants                                     quad survivors 20, 26, 101 and 105 are      12
-                                            candidate equivalents by reasoning, not
-                                            proved
+cdr_quad sign-off ``slack``                 setup -65.5 ps at SS, east bus leg to       15
+                                            ``nb_out``; hold -82.3 ps at SS on
+                                            ``nb_in`` into the west stage; shift hold
+                                            -43.7 ps at FF into ``u_bridge3``
+cdr_quad sign-off ``electrical``            17 pins over 0.32 ns of slew at SS (worst   15
+                                            0.380 ns); 92 AFE output ports with no
+                                            buffer between partition pin and port
+cdr_quad sign-off ``clocks``                port skew 46.0 ps (lclk0), 65.3 ps (lclk2)  15
+                                            against 45.2 ps, 65.3 ps (fclk) against
+                                            50 ps; clock slew 118.6 ps at TT against
+                                            60 ps at one synchronizer
+flat timing                                 SS func setup -65.5 ps; func hold -753 ps   15
+                                            (SS) and -824 ps (FF) from ``scan_in``
+                                            into the partitions' hclk chain heads;
+                                            FF shift hold -35.3 ps
+insertion and skew, flat                    fclk 354.1 ps latest, 130.6 ps skew; lclk0  15
+                                            top latest 364.1 ps; lclk2 top spread
+                                            194.5 ps; partition pins of lanes 0 and 2
+                                            at 117 ps against 100 ps
+mutants                                     lane 3, 27, 100, 110 and quad 26 survive    14, 15
+                                            with neither a test nor a proof
 SRAM figures                                estimates on the kit's views (section 7)    --
 ==========================================  ==========================================  ========

@@ -10,115 +10,81 @@ built in ASAP7 as a lane partition `cdr_lane`, hardened once and placed four
 times, under a top `cdr_quad` with eight SRAMs, a register port and a
 544-bit neighbor's bus.
 
-![Routed cdr_lane](doc/images/cdr_lane_final.png)
-
 ![Routed cdr_quad](doc/images/cdr_quad_final.png)
 
-The design is **not signed off**. Both levels are built from RTL to GDS by
-`make` and judged whole by the `signoff` command. The partition `cdr_lane`
-stands at SIGNOFF OPEN with one pending row. The top `cdr_quad`, after its
-second pass, stands at SIGNOFF OPEN with every miss listed in
-`signoff/pending`. The RTL is frozen (see below).
+The partition `cdr_lane` is **signed off**: its release run gave SIGNOFF
+PASS with 27 checks, and every own check passes. The top `cdr_quad` and
+so the block are **not signed off**: its release run left `slack`,
+`electrical` and `clocks` open, with two own checks (flat timing, flat
+insertion and skew), all listed in `signoff/pending`. Release 1.0 goes on
+from this routed top (`doc/release_notes.rst`).
 
 ## Targets and results
 
-The figures come from the runs named in the last column, described in
-`runs/`. Run 11 rebuilt the partition from its route stage with the
-scripts of commit d4be1f2 and signed it off. Run 12 built the top from its
-netlist to GDS by `make` with the scripts of commit ef0f9ff and signed it
-off with the pending rows of commit a37c96a; its figures are recorded in
-`runs/signoff.csv` from commit 205e7a9 on.
-Bench figures come from the sign-off runs.
+The figures come from the release runs on commit f8c2f8a: run 14 for the
+partition (built by `make`, release run `signoff run
+signoff/cdr_lane.toml --release` from a clean clone) and run 15 for the top
+(built by `make`, release run from a clean clone of the same commit, own
+checks in the working checkout). Both are described in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Loop latency | at most 20 lclk cycles | 12 on every window | bench, runs 11, 12 |
-| Update interval | one update per 8 lclk cycles | 8 | bench, runs 11, 12 |
-| Sign-off, cdr_lane | SIGNOFF PASS | OPEN: 27 checks pass, rtl open (2 of 3,868 registers) | run 11 |
-| Sign-off, cdr_quad | SIGNOFF PASS | OPEN: 20 checks pass (DRC, LVS trace, routing, grid, macros, placement, structure, constrained, exceptions, SDC, bench, coverage, mutants, power, goals among them; record written); open in `signoff/pending`: slack, electrical, clocks, crossings, equiv, rtl, ir, gatesim (tool row); levels open on the partition | run 12 |
-| Setup and hold, both modes, SS TT FF | no negative slack | partition +27.0 ps setup, +11.1 ps hold; top -178 ps setup (the bus across the die), -131 ps hold (missed) | runs 11, 12 |
-| Flat timing (own script, both netlists) | no negative slack | SS func setup -326 ps, SS shift hold -45 ps, FF func hold -7.4 ps, FF shift hold -131.5 ps (missed) | run 12 |
-| Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk mean 237.6, latest 252.4 ps (missed); hclk mean 366.1, latest 385.5 ps (missed) | run 11 |
-| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs, 100 ps to the partition pin | partition registers 295.5 to 334.8 ps and SRAMs up to 512.7 ps (met); top lane registers 403 to 521 ps mean, fclk 502.5 ps latest, hclk 466.8 ps, partition pins 104.9 to 106.3 ps (missed) | run 12 |
-| Skew | 80 ps within a level, 100 ps across | partition lclk 37.9, hclk 33.3 ps; rclk 45.6 ps (met); top lane registers 86.6 to 164.1 ps, fclk 129.4 ps, across levels 209 to 322 ps (missed) | runs 11, 12 |
-| Hold-buffer area | under 8% of cell area per level | partition 7.01% (crossing 2.37, scan 4.14, port 0.47, other 0.03); top 13.07% (scan 5.93, port 5.14, macro pin 1.50, other 0.28, crossing 0.22; missed) | runs 11, 12 |
-| SLVT share | at most 35% of instances | partition 1.86%, top 3.94%, levels combined 2.06% | run 12 |
-| Partition utilization | 54% | 52.98% final (fill left out) | run 11 |
-| Channels between partitions | at most 12 um | 10.37 um | run 12 |
-| Routing layers | M2-M6 partition, M2-M7 top | partition M2-M6, 0 router violations; top M2-M7, 0 overflow (17.6% used), 0 router violations | runs 11, 12 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.25%; top 2.42% VDD, 2.46% VSS at the gain SRAMs (missed, 38.7% in run 10) | runs 11, 12 |
-| Scan chains | at most 400 flops across levels; every chain shifts | partition 16 chains of 228 to 240, all shift; top 64 chains of 253 to 299 across levels, 76 lockups, all shift | runs 11, 12 |
-| Four-state reset simulation | no control output unknown after reset | partition none; top none, with the power-on order of the specification | runs 11, 12 |
-| Coverage | 90% of lines and branches | quad 99.7% lines, 99.65% branches; lane 100%, 100% | runs 11, 12 |
-| Mutants | 85% of all, 70% of control | quad 28 of 30, 18 of 20; lane 27 of 30, 17 of 20 | runs 11, 12 |
-| Partition size (estimate) | about 27,000 instances | 44,049 synthesized cells, 49,329 final standard cells, at 24 detector positions | run 11 |
-| Top own logic (estimate) | about 14,000 instances | 9,562 synthesized cells | run 12 |
+| Loop latency | at most 20 lclk cycles | 12 on every window | bench, runs 14, 15 |
+| Update interval | one update per 8 lclk cycles | 8; 48 symbols a cycle a lane, 384 a update | bench, runs 14, 15 |
+| Sign-off, cdr_lane | SIGNOFF PASS | PASS, 27 checks | run 14 |
+| Sign-off, cdr_quad | SIGNOFF PASS | open: slack, electrical, clocks; crossings, equiv, rtl, ir, gatesim, DRC, LVS, routing and the rest pass | run 15 |
+| Setup and hold, both modes, SS TT FF | no negative slack | partition +22.4 ps setup, +14.2 ps hold; top -65.5 ps setup (east bus leg to `nb_out`), -82.3 ps hold (`nb_in` into the west stage), -43.7 ps shift hold at FF (missed) | runs 14, 15 |
+| Flat timing (own script) | no negative slack | SS shift passes; SS func setup -65.5 ps; func hold -753 ps (SS) and -824 ps (FF) from `scan_in` into the partitions' hclk chain heads; FF shift hold -35.3 ps (missed) | run 15 |
+| Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk 211.2 mean, 224.3 ps latest; hclk 254.2 mean, 270.4 ps latest (met) | run 14 |
+| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs, 100 ps to the partition pin | partition registers 268.6 to 322.3 ps, hclk 320.5 to 368.5 ps, SRAMs up to 371.7 ps (met); top lane registers 291.0 to 316.3 ps mean, lclk0 latest 364.1 ps, fclk latest 354.1 ps, pins of lanes 0 and 2 at 117 ps (missed) | run 15 |
+| Skew | 80 ps within a level, 100 ps across | partition lclk 35.4, hclk 29.7 ps; top lclk3 55.0, lclk0 77.2 ps (met); lclk1 86.7, lclk2 194.5, fclk 130.6 ps (missed) | runs 14, 15 |
+| Hold-buffer area | under 8% of cell area per level | partition 6.15%; top 2.91% (met) | runs 14, 15 |
+| SLVT share | at most 35% of instances | pass | run 15 |
+| Partition utilization | 54% | 52.13% final | run 14 |
+| Routing layers | M2-M6 partition, M2-M7 top | 0 overflow, 0 router violations at both levels | runs 14, 15 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.32%, top 2.00% (M5 straps at 2.7 um over the gain SRAMs; 2.42% in run 12) | runs 14, 15 |
+| Scan chains | at most 400 flops across levels; every chain shifts | partition 16 of 228 to 240; top 73, longest 272, all shift | runs 14, 15 |
+| Four-state reset simulation | no control output unknown after reset | none at either level | runs 14, 15 |
+| Coverage | 90% of lines and branches | lane 100%, 100%; quad passes | runs 14, 15 |
+| Mutants | 85% of all, 70% of control | lane 28 of 30, 18 of 20; quad passes (two proved equivalent by `make proofs`) | runs 14, 15 |
+| Partition size (estimate) | about 27,000 instances | 44,148 synthesized cells at 24 detector positions (1.64 times) | run 14 |
+| Die | locked outlines | lane 157.68 x 78.84 um, quad 698.98 x 146.34 um | runs 14, 15 |
 
 ## Status
 
-Closed: the specification, interface and review record; the reference
-model and error budget; the RTL of both levels at full size; the
-self-checking testbench (nine runs, passing on the RTL and, at sign-off, on
-the synthesized and final netlists of the partition from random starts);
-the constraints of both modes at both levels; the flow of both levels to
-GDS by `make`, with hand-off views of the partition (LEF, Liberty per
-corner in a session of its own, netlist, SPEF, mode SDCs); the project's
-own checks; CI.
+Closed: the specification, interface, review record, integration notes
+and release notes; the RTL of both levels (revised after freeze at
+0814ab3 with the reasons named in its commits: hclk by a clock gate, tree
+valid bits registered once, 73 scan ports); the testbench with named runs
+for every reset case, a test-mode run and the sustained workload; the
+flow of both levels to GDS by `make`, the top's clock ECO, the hand-off
+views of both levels (`make views`); the partition's sign-off.
 
-**RTL freeze** is declared at commit 0814ab3. Every RTL change from there
-on needs a reason from a report, a review or a failing test, named in its
-commit. None has been made since.
+Open, with the reason (figures above, rows in `signoff/pending`):
 
-Open, with the reason:
-
-- The partition is 1.63 times its instance estimate (44,049 synthesized
-  cells at 24 detector positions). The hclk update path, the reciprocal and
-  the lane registers alone hold about 38,500 cells (run 04). The plan's
-  shared reciprocal could not be scheduled within a window under the
-  present reacquire rule.
-- Partition `rtl` check: two registers, the adder trees' first valid stage
-  in `ted_mm` and `corr_baseline`, which equal `prod_vld` and its
-  counterpart. The check's own RTL synthesis merges them, the flow keeps
-  them apart, and the pairing fails (runs 09, 11). Not resolved.
-- hclk insertion misses its 320 ps share in the partition after three
-  builds (runs 06, 07, 09; 366.1 ps mean in run 11): the divider flop, its
-  select inverter and the AO22 take about 125 ps before the hclk tree
-  starts. An ICG-based divider would need an RTL change and a review. The
-  lclk tree's latest register is 2.4 ps over its 250 ps share.
-- Top timing (run 12). The top's register trees came out 70 to 190 ps
-  later once extracted than the tree builder's estimate on which they were
-  delayed to the partitions' mean, so the lane registers of the top stand
-  200 to 320 ps from the partitions' and the cross-level paths miss
-  (flat setup and shift hold, port skew). The bus crosses the die from
-  the west to the east column in one fclk period and misses by 178 ps at
-  SS. fclk reaches its columns at up to 502 ps with 129 ps of skew.
-- Top hold buffers take 13.07% of the top's cell area, the scan hops of
-  the bus columns and the bus ports most of it (run 12).
-- Top chains: 20 chains end on bus or register port flops, whose scan
-  outputs are timed on the lane clock in functional mode, so `crossings`
-  fails on them (run 12). Forty partition scan inputs are fed by the
-  top's falling-edge chain heads, so `equiv` and `rtl` report them against
-  the RTL, where they come from the ports; putting the falling-edge flops
-  at the chain heads, as the specification requires, rules out the RTL's
-  connection.
-- Top IR drop: 2.42% (VDD) and 2.46% (VSS) against 2.4%, at the gain
-  SRAMs (run 12).
-- Top `gatesim` stands as a tool row: at the top the check simulates the
-  partition from its RTL, and its random start leaves the partition's hclk
-  reset synchronizer set while its asynchronous clear is already low, a
-  state that no power-on clear follows and that silicon or a four-state
-  simulator cannot reach. The own four-state reset simulation of the final
-  netlists of both levels stands in and passes.
-- The testbench drives test_mode at 0 only, so the divider's test-mode
-  path is not simulated (lane survivor 18 shows it). Quad survivors 20 (the
-  gain SRAM's clock pin inverted), 26 (`stage_vld` reset bit) and control
-  101 and 105 are candidate equivalents by reasoning, not proved.
-- The top's four-state reset simulation passes only with the power-on
-  order that the specification requires (register port reset before the
-  lane resets are released); without it the lanes take an unknown register
-  request.
-- `tests/cases/sta_bad/lane_bad.v` was written once by a script that is not
-  kept; it stands as a hand-maintained bad case.
+- Top bus: the east leg misses its output budget by 65.5 ps at SS, and
+  `nb_in` hold at the west stage misses by up to 82 ps because the west
+  stage's clock arrives 65 ps after the east's once routed. The stages'
+  trees were balanced at CTS on placement estimates; no fclk ECO after
+  route was run.
+- Top clocks: port skew on lclk0 (46.0 ps) and lclk2 (65.3 ps) against
+  45.2 ps, fclk 65.3 ps against 50 ps, and clock slew 118.6 ps at TT at
+  one synchronizer of `u_bridge3`.
+- Top lane 2: timing repair rebuffered the root of its tree, so the clock
+  ECO's delay reached only part of its registers (spread 194.5 ps).
+- Top electrical: 17 slew pins on long bus wires, and 92 AFE output ports
+  with no buffer between the partition pins and the ports.
+- Flat hold from `scan_in` into the partitions' hclk chain heads, a
+  scan-only path that the functional multicycle leaves at -753 ps when
+  timed flat on hclk.
+- The partition is 1.64 times its instance estimate at 24 detector
+  positions (the hclk update path, reciprocal and registers alone hold
+  about 38,500 cells, run 04).
+- Mutants: lane survivors 3, 27, 100 (clock-gate enables and a gate clock)
+  and 110 (`snapshot_edge` inverted), and quad survivor 26, have neither a
+  killing test nor a proof.
+- The SRAM views are abstract and typical only, so the SRAM timing, power
+  and the IR drop that rests on them are estimates.
 
 ## Building
 
