@@ -67,6 +67,14 @@ scan chains                            64, all shift           73, all shift
 route overflow, router violations      0, 0                    0, 0
 =====================================  ======================  ======================
 
+With the pending rows rewritten to the release run's misses, ``signoff
+run signoff/cdr_quad.toml --record`` on the same databases (commit
+f6a60c4) gave::
+
+   SIGNOFF OPEN cdr_quad (not signed off): 26 passed; open: slack, clocks, electrical
+
+and wrote the top's figures to ``runs/signoff.csv``.
+
 What remains: the east leg of the bus misses its 450 ps output budget by
 65.5 ps at SS; ``nb_in`` hold at the west stage misses by up to 82 ps,
 because the west stage's clock stands 65 ps after the east's (the CTS

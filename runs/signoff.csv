@@ -21,19 +21,26 @@ cdr_lane,setup_slack_ns,0.022432
 cdr_lane,synth_cells,44035
 cdr_lane,timed_endpoints,19484
 cdr_lane,wire_length_um,180490
+cdr_quad,bench_lane_rate_gbd,53.156
 cdr_quad,bench_loop_latency_cycles,12
+cdr_quad,bench_quad_symbols_per_cycle,192
+cdr_quad,bench_sustained_end_ns,7981
+cdr_quad,bench_sustained_start_ns,3126
+cdr_quad,bench_symbols_per_cycle,48
+cdr_quad,bench_symbols_per_update,384
 cdr_quad,bench_update_interval_cycles,8
-cdr_quad,cell_area_um2,2871.08
+cdr_quad,bench_windows_checked,2686
+cdr_quad,cell_area_um2,2478.66
 cdr_quad,core_area_um2,100467
 cdr_quad,die_area_um2,102288
-cdr_quad,excepted_endpoints,1056
-cdr_quad,exceptions,16
-cdr_quad,hold_slack_ns,-0.131466
+cdr_quad,excepted_endpoints,818
+cdr_quad,exceptions,11
+cdr_quad,hold_slack_ns,-0.082331
 cdr_quad,max_delays_ns,0.9
 cdr_quad,multicycles,3
 cdr_quad,period_ns,0.903
-cdr_quad,power_mw,113.853
-cdr_quad,setup_slack_ns,-0.178399
-cdr_quad,synth_cells,9562
-cdr_quad,timed_endpoints,18959
-cdr_quad,wire_length_um,742875
+cdr_quad,power_mw,116.906
+cdr_quad,setup_slack_ns,-0.065495
+cdr_quad,synth_cells,9571
+cdr_quad,timed_endpoints,19017
+cdr_quad,wire_length_um,676214

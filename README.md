@@ -16,7 +16,9 @@ The partition `cdr_lane` is **signed off**: its release run gave SIGNOFF
 PASS with 27 checks, and every own check passes. The top `cdr_quad` and
 so the block are **not signed off**: its release run left `slack`,
 `electrical` and `clocks` open, with two own checks (flat timing, flat
-insertion and skew), all listed in `signoff/pending`. Release 1.0 goes on
+insertion and skew), all listed in `signoff/pending`. With those rows,
+the recording run on commit f6a60c4 gave SIGNOFF OPEN with 26 checks
+passing. Release 1.0 goes on
 from this routed top (`doc/release_notes.rst`).
 
 ## Targets and results
