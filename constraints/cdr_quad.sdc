@@ -188,10 +188,14 @@ if {$sdc_mode eq "flow"} {
 # finds the next state of every register equal to the RTL's, where
 # scan_in reaches none. The half-cycle setup into the falling-edge heads
 # of chains 64 to 67 is therefore given one more period, and hold stays
-# at its edge.
+# at its edge. The exception names those four ports only: on the
+# partitions' chains (scan_in[16 i + j]) it also moved hold into the
+# partitions' hclk chain heads by a period where hclk is defined, as flat
+# timing defines it, and those paths need no exception.
 if {$sdc_mode eq "func"} {
-  set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
-  set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
+  set falling_heads [get_ports {scan_in[64] scan_in[65] scan_in[66] scan_in[67]}]
+  set_multicycle_path -setup 2 -from $falling_heads
+  set_multicycle_path -hold 1 -from $falling_heads
 }
 
 # Every port but the clocks, resets and test_mode is timed on sclk in
@@ -231,8 +235,13 @@ if {$sdc_mode eq "flow"} {
   # test_mode switches the clock muxes, so the tester changes it only with
   # the clocks stopped, and each sign-off mode holds it by case analysis.
   # In the flow it is free, and into each partition it sets the divider's
-  # enable flop asynchronously: that path is bounded like a reset's.
-  set_max_delay 900 -ignore_clock_latency -from [get_ports test_mode]
+  # enable flop asynchronously: that path is bounded like a reset's, to
+  # the partition pins only. Bounded without -to, it also ran through the
+  # mux selects into every lane tree, and timing repair at global route
+  # rebuffered lane 2's register tree and lane 0's partition pin branch
+  # as data nets (rebuffer13151 to 13273 of the top's route stage).
+  set_max_delay 900 -ignore_clock_latency -from [get_ports test_mode] \
+    -to [get_pins {u_lane0/test_mode u_lane1/test_mode u_lane2/test_mode u_lane3/test_mode}]
   set_false_path -hold -from [get_ports test_mode]
 }
 

@@ -590,12 +590,30 @@ latest register. The clock gates are therefore SLVT cells, which gain about
 
 Each lane clock mux is placed at its clock port, below the partition's
 ``lclk`` pin, and drives two buffers beside it: one for the partition pin,
-delayed to 95 ps from the port, and one towards the root of the top's tree.
-The ``rclk`` tree is delayed to the mean of the lanes' arrivals. The ``fclk``
-port is at the north middle, and its tree reaches only the two bus stage
-groups, 129 um west and 154 um east of the port. The tree builder gives each
-group a tree of its own, and the earlier one is delayed at its root to the
-other after the tree is built.
+delayed to 90 ps from the port on placement estimates (about 98 ps once
+extracted), and one towards the root of the top's tree. The ``rclk`` tree
+is delayed to the mean of the lanes' arrivals. The ``fclk`` port is at the
+north middle, and its tree reaches only the two bus stage groups, 129 um
+west and 154 um east of the port. The tree builder gives each group a tree
+of its own and clones the ``fclk`` mux for the east group; the scan inputs
+of every mux, the clone's included, are delayed to the latest ``scan_clk``
+arrival, so that in shift the bus stages are clocked with the rest of the
+top. The earlier group is delayed at its root to the other group's mean by
+the clock ECO after detailed route, on extracted parasitics: balanced on
+placement estimates at the tree build, the west group came out 110 to
+150 ps after the east once routed (run 15).
+
+A register that the tree builder hangs more than 30 um from its leaf
+buffer gets a leaf buffer of its own beside it, on the net that feeds its
+old leaf buffer, so that it stays at the depth of the other registers: a
+lane 3 synchronizer next to the register port, hung 140 um from its leaf,
+had 118.6 ps of clock slew in run 15.
+
+Timing repair leaves the clock trees alone only where no data path runs
+through them. The flow SDC bounds ``test_mode`` into the partitions' pins
+alone: bounded without an end point, its path ran through the mux selects
+into the lane trees, and repair at global route rebuffered and cloned
+buffers of lane 2's tree and lane 0's partition pin branch in run 15.
 
 The top's lane registers are brought to the partitions' flat mean arrival
 of their lane by a clock ECO on the routed design, because the tree
@@ -606,7 +624,9 @@ tree, so that the mean arrival of each lane domain's top registers equals
 the partitions' flat mean. ECO routing then reroutes the changed clock
 nets, and the design is extracted again. If any top lane register still
 lies outside 234 to 396 ps flat at SS, the ECO runs once more on the new
-extraction. Hold repair follows the clock ECO. A top register at t ps stays
+extraction. The window's upper end is held 5 ps below the insertion limit
+(345 ps), so that a lane whose top registers spread widely keeps its
+latest register within 350 ps. Hold repair follows the clock ECO. A top register at t ps stays
 within 100 ps of every partition register at 296 to 334 ps flat (run
 12) only if 334 - 100 <= t <= 296 + 100, which gives the window. The
 window is recomputed from the partitions' figures whenever the partition

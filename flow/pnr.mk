@@ -49,16 +49,19 @@ stage_inputs.hold  = build/$(1)/4_cts.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
 stage_inputs.route = build/$(1)/4_hold.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,route.tcl level_views.tcl stage_reports.tcl)
 stage_inputs.clock_eco = build/$(1)/5_route.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
-    $(call pnr,balance.tcl latency.tcl extract.tcl level_views.tcl) constraints/$(1).func.sdc \
+    $(call pnr,balance.tcl latency.tcl extract.tcl level_views.tcl $(1).clock.tcl) constraints/$(1).func.sdc \
     $(addprefix $(LANE_VIEWS)/,cdr_lane.v cdr_lane_SS.spef cdr_lane.func.sdc) constraints/cdr_lane.sdc
 stage_inputs.eco   = build/$(1)/$(call eco_source,$(1)).odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
-    $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl) constraints/$(1).func.sdc
+    $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl) constraints/$(1).func.sdc \
+    $(if $(filter cdr_quad,$(1)),$(call pnr,electrical.tcl) constraints/$(1).shift.sdc)
 stage_inputs.final = build/$(1)/5_eco.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,final.tcl level_views.tcl stage_reports.tcl)
 
 # The top's hold ECO starts from its clock ECO, the partition's from its
-# route.
+# route. The top's SS pass follows two more: shift hold at FF and the
+# electrical repair at SS.
 eco_source = $(if $(filter cdr_quad,$(1)),5_clock_eco,5_route)
+eco_ss_source = $(if $(filter cdr_quad,$(1)),5_eco_EL,5_eco_FF)
 
 STAGES := floorplan place cts hold route eco final
 $(foreach level,cdr_lane cdr_quad,$(foreach stage,$(STAGES),\
@@ -108,12 +111,19 @@ build/$(1)/5_route.odb: $(STAMPS)/$(1).route
 # The ECO repairs hold on extracted parasitics, one corner a session: at
 # FF against the sign-off func SDC, where ports are timed on their own
 # clock, and at SS against the flow SDC. The top's clock ECO leaves the
-# extraction of its database beside it.
+# extraction of its database beside it. At the top, the clock ECO moves
+# the lane registers' clocks after the last shift hold repair, so a pass
+# at FF against the shift SDC follows (run 15: 417 shift hold misses at
+# FF, scan_en into the lane registers), then the electrical repair at SS.
 build/$(1)/5_eco.odb: $(STAMPS)/$(1).eco
 	$(if $(filter cdr_lane,$(1)),$$(call run_stage,$(1),extract_route,SS,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef))
 	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/$(call eco_source,$(1)).odb SPEF=build/$(1)/$(call eco_source,$(1)).spef OUTPUT_DB=build/$(1)/5_eco_FF.odb SDC=constraints/$(1).func.sdc)
 	$$(call run_stage,$(1),extract_eco,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef)
-	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=$$@)
+	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),eco_FS,FF,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=build/$(1)/5_eco_FS.odb SDC=constraints/$(1).shift.sdc))
+	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),extract_eco_FS,SS,INPUT_DB=build/$(1)/5_eco_FS.odb SPEF=build/$(1)/5_eco_FS.spef))
+	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),electrical_SS,SS,INPUT_DB=build/$(1)/5_eco_FS.odb SPEF=build/$(1)/5_eco_FS.spef OUTPUT_DB=build/$(1)/5_eco_EL.odb))
+	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),extract_electrical,SS,INPUT_DB=build/$(1)/5_eco_EL.odb SPEF=build/$(1)/5_eco_EL.spef))
+	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/$(call eco_ss_source,$(1)).odb SPEF=build/$(1)/$(call eco_ss_source,$(1)).spef OUTPUT_DB=$$@)
 	cat build/$(1)/reports/eco_before_FF.rpt build/$(1)/reports/eco_before_SS.rpt
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v &: $(STAMPS)/$(1).final

@@ -11,13 +11,30 @@ set_thread_count $::env(THREADS)
 
 source $script_dir/checks.tcl
 source $script_dir/$design.settings.tcl
+source $script_dir/$design.clock.tcl
 
 # The window keeps skew across levels at 100 ps. Delay cells are taken
 # largest first, at most 12 a lane.
 set clock_eco_across_skew_ps 100
 set clock_eco_tolerance_ps   8
 set clock_eco_max_cells      12
-set clock_eco_delay_cells    {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+# The two buffers at the end give the small steps: the smallest delay
+# cell (HB1xp67, about 43 ps) overshot lane 0's 25.6 ps by 17 ps in a
+# trial on run 15's routed top.
+set clock_eco_delay_cells    {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+                              BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+
+# The top's lane registers stay within their insertion limit too: in run
+# 15 lane 0's mean went to its partitions' and its latest register to
+# 364.1 ps, against 350 ps. The window's upper end is kept 5 ps below it.
+set clock_eco_insertion_ps   345
+
+# The bus stages on fclk: the earlier stage is delayed to the later one's
+# mean. Balanced on placement estimates at the tree build, the west stage
+# came out 110 to 150 ps after the east once routed (run 15), which broke
+# nb_in hold at the west stage and, through hold buffers on the east
+# stage's outputs, nb_out setup.
+set bus_stages [dict create west {u_nb_pipe/west_q*} east {u_nb_pipe/east_q*}]
 
 # ======================================================================
 # Routed database with its extraction
@@ -139,7 +156,7 @@ proc measure {} {
         set partition_mean [expr {$pin_arrival + [dict get $internal mean_ps]}]
         set partition_max  [expr {$pin_arrival + [dict get $internal max_ps]}]
         set low  [expr {$partition_max - $clock_eco_across_skew_ps}]
-        set high [expr {$partition_min + $clock_eco_across_skew_ps}]
+        set high [expr {min($partition_min + $clock_eco_across_skew_ps, $::clock_eco_insertion_ps)}]
         set outside 0
         foreach item $values {
             if {[lindex $item 0] < $low || [lindex $item 0] > $high} {
@@ -167,14 +184,55 @@ proc figure_line {label lane figures} {
         [dict get $row low] [dict get $row high] [dict get $row outside]]
 }
 
+# The bus stages' registers, each stage's clock pins
+set stage_pins [dict create]
+dict for {stage pattern} $bus_stages {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend pins [list [get_pins [$inst getName]/CLK] rise 0.0]
+        }
+    }
+    if {[llength $pins] == 0} {
+        stop_flow "no register of the bus stage $stage ($pattern)"
+    }
+    dict set stage_pins $stage $pins
+}
+
+proc measure_stages {} {
+    global stage_pins
+    set figures [dict create]
+    dict for {stage pins} $stage_pins {
+        set values [arrivals $pins]
+        dict set figures $stage [dict create registers [llength $values] mean [mean_of $values] \
+            min [lindex $values 0 0] max [lindex $values end 0] \
+            earliest_pin [lindex $values 0 1] latest_pin [lindex $values end 1]]
+    }
+    return $figures
+}
+
+proc stage_line {label stage figures} {
+    set row [dict get $figures $stage]
+    return [format "%-6s %-8s %5d %7.1f %7.1f %7.1f %7.1f" fclk_[string index $stage 0] $label \
+        [dict get $row registers] [dict get $row mean] [dict get $row min] [dict get $row max] \
+        [expr {[dict get $row max] - [dict get $row min]}]]
+}
+
 set figures [measure]
+set stage_figures [measure_stages]
 set labels [dict create 1 before 2 round1 check round2]
 set label [dict get $labels $round]
 set stream [open $build_dir/reports/clock_eco_$label.dat w]
 puts $stream $figures
 close $stream
+set stream [open $build_dir/reports/clock_eco_stages_$label.dat w]
+puts $stream $stage_figures
+close $stream
 foreach lane $lanes {
     puts [figure_line $label $lane $figures]
+}
+dict for {stage row} $stage_figures {
+    puts [stage_line $label $stage $stage_figures]
 }
 
 # ======================================================================
@@ -217,6 +275,36 @@ if {$round eq "check"} {
     foreach lane $lanes {
         dict for {state rows} $history {
             lappend lines [figure_line $state $lane $rows]
+        }
+    }
+
+    # Bus stages: the stage means within twice the tolerance of each other
+    # and every stage register within the fclk insertion limit.
+    lappend lines "" "bus stages on fclk (mean, min, max, skew of each stage's registers)" \
+        [format "%-6s %-8s %5s %7s %7s %7s %7s" domain state regs mean min max skew]
+    foreach state {before round1 round2} {
+        set data_file $build_dir/reports/clock_eco_stages_$state.dat
+        if {![file readable $data_file]} {
+            lappend faults "no bus stage figures of $state in $data_file"
+            lappend data_faults "no bus stage figures of $state in $data_file"
+            continue
+        }
+        set stream [open $data_file r]
+        set rows [read $stream]
+        close $stream
+        dict for {stage row} $rows {
+            lappend lines [stage_line $state $stage $rows]
+        }
+    }
+    set means [lmap stage [dict keys $stage_figures] {dict get $stage_figures $stage mean}]
+    set stage_offset [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    if {$stage_offset > 2 * $clock_eco_tolerance_ps} {
+        lappend faults [format "fclk: bus stage means %.1f ps apart, more than %.1f ps" $stage_offset [expr {2 * $clock_eco_tolerance_ps}]]
+    }
+    dict for {stage row} $stage_figures {
+        if {[dict get $row max] > $clock_eco_insertion_ps + 5} {
+            lappend faults [format "fclk: %s stage latest %.1f ps (%s), over %.1f ps" $stage [dict get $row max] \
+                [dict get $row latest_pin] [expr {$clock_eco_insertion_ps + 5}]]
         }
     }
     lappend lines ""
@@ -274,7 +362,17 @@ set edits [open $build_dir/reports/clock_eco_edits_$round.rpt w]
 if {$round == 1 && [dict size $offsets] > 0} {
     puts $edits "round 1: trial offsets on the aim (lane ps): $offsets"
 }
-if {[dict size $shifts] == 0} {
+# The earlier bus stage goes to the later one's mean.
+set stage_shift ""
+set stage_means [dict map {stage row} $stage_figures {dict get $row mean}]
+set early_stage [lindex [lsort -real -stride 2 -index 1 $stage_means] 0]
+set late_stage  [lindex [lsort -real -stride 2 -index 1 $stage_means] end-1]
+set stage_gap [expr {[dict get $stage_means $late_stage] - [dict get $stage_means $early_stage]}]
+if {$stage_gap > $clock_eco_tolerance_ps} {
+    set stage_shift $stage_gap
+}
+
+if {[dict size $shifts] == 0 && $stage_shift eq ""} {
     puts $edits "round $round: no change"
     close $edits
     puts "Round $round: no change"
@@ -292,6 +390,10 @@ if {[dict size $shifts] == 0} {
 # as it is, and the offset with it.
 global_route -start_incremental
 estimate_parasitics -placement
+
+# The tree build marks the clock trees dont_touch against timing repair;
+# the marks are cleared for the edits here and set again at the end.
+protect_clock_trees $block 0
 
 proc estimated_mean {lane} {
     global register_pins
@@ -443,9 +545,121 @@ foreach {lane shift} $shifts {
     puts $edits $message
     puts $message
 }
+# ======================================================================
+# Delay at the earlier bus stage's root
+# ======================================================================
+
+proc has_input_a {inst} {
+    return [expr {[$inst findITerm A] ne "NULL" && [$inst getFirstOutput] ne "NULL"}]
+}
+
+# The registers (cells with a scan input) below a clock net
+proc registers_below {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend names [$inst getName]
+        } elseif {[has_input_a $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            lappend names {*}[registers_below [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $names
+}
+
+# The highest clock net below which lie only this stage's registers
+proc bus_stage_root_net {pattern} {
+    global block
+    set flop ""
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            set flop $inst
+            break
+        }
+    }
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![has_input_a [$driver getInst]]} {
+            return $net
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        foreach name [registers_below $upper] {
+            if {![string match $pattern $name]} {
+                return $net
+            }
+        }
+        set net $upper
+    }
+}
+
+proc estimated_stage_mean {stage} {
+    global stage_pins
+    return [mean_of [arrivals [dict get $stage_pins $stage]]]
+}
+
+if {$stage_shift ne ""} {
+    set pattern [dict get $bus_stages $early_stage]
+    set extracted [dict get $stage_figures $early_stage mean]
+    set offset [expr {$extracted - [estimated_stage_mean $early_stage]}]
+    set target [dict get $stage_means $late_stage]
+    set root_net [bus_stage_root_net $pattern]
+    set driver [[$root_net getFirstOutput] getInst]
+    set location [lmap value [$driver getLocation] {expr {$value / 1000.0}}]
+    set added {}
+    set index 0
+    while {[estimated_stage_mean $early_stage] + $offset < $target - $clock_eco_tolerance_ps && $index < $clock_eco_max_cells} {
+        set short [expr {$target - [estimated_stage_mean $early_stage] - $offset}]
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set name clkeco_fclk_${early_stage}_${round}_$index
+        insert_buffer -buffer_cell [lindex $clock_eco_delay_cells 0] -net [get_nets [$root_net getName]] \
+            -load_pins $loads -location $location -buffer_name $name -net_name ${name}_net
+        set inst ""
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && [string match ${name}* [[$iterm getInst] getName]]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq ""} {
+            stop_flow "delay cell $name not found on [$root_net getName]"
+        }
+        estimate_parasitics -placement
+        foreach master [lrange $delay_masters 1 end] {
+            if {[estimated_stage_mean $early_stage] + $offset <= $target + $clock_eco_tolerance_ps} {
+                break
+            }
+            $inst swapMaster $master
+            estimate_parasitics -placement
+        }
+        if {[estimated_stage_mean $early_stage] + $offset - $target > $short} {
+            lappend touched_nets [[bypass $inst] getName]
+            estimate_parasitics -placement
+            break
+        }
+        lappend new_cells $inst
+        lappend added [[$inst getMaster] getName]
+        lappend touched_nets [$root_net getName]
+        incr index
+    }
+    set message [format "round %s fclk: %s stage mean %.1f ps, %s stage %.1f ps; %s delayed at %s by %d delay cells (%s), estimate %.1f ps" \
+        $round $early_stage $extracted $late_stage $target $early_stage [$root_net getName] \
+        [llength $added] [join $added " "] [expr {[estimated_stage_mean $early_stage] + $offset}]]
+    puts $edits $message
+    puts $message
+}
+
 close $edits
 if {[llength $new_cells] == 0 && [llength $touched_nets] == 0} {
     puts "Round $round: no delay cell left to remove"
+    protect_clock_trees $block 1
     write_db $::env(OUTPUT_DB)
     exit 0
 }
@@ -532,5 +746,6 @@ set edits [open $build_dir/reports/clock_eco_edits_$round.rpt a]
 puts $edits "round $round: [llength $new_cells] cells placed, [llength $touched_nets] nets rerouted, $drc_count routing violations"
 close $edits
 
+protect_clock_trees $block 1
 check_supply_pins $block
 write_db $::env(OUTPUT_DB)

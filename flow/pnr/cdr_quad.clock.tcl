@@ -65,12 +65,13 @@ proc place_muxes_at_ports {block} {
 }
 
 # Each partition pin is driven by a buffer of its own beside the pin,
-# straight from the clock mux, and delayed to 95 ps, within its 100 ps
-# share. The top's register trees are built without padding: the clock
-# ECO after detailed route brings each lane's top registers to the
-# partition's mean on extracted parasitics, where the tree builder's
-# estimate had them 70 to 190 ps early.
-set partition_pin_ps       95.0
+# straight from the clock mux, and delayed to 90 ps, within its 100 ps
+# share (delayed to 95 ps here, lanes 1 and 3 came to 98.2 and 98.5 ps
+# once extracted, run 15). The top's register trees are built without
+# padding: the clock ECO after detailed route brings each lane's top
+# registers to the partition's mean on extracted parasitics, where the
+# tree builder's estimate had them 70 to 190 ps early.
+set partition_pin_ps       90.0
 
 # The tree builder hangs some registers near a root on a trunk net, two
 # levels above the leaves: in lane 0 eight u_bridge0/entry flops stood
@@ -151,6 +152,56 @@ proc rehang_trunk_sinks {block} {
     puts "Registers moved from trunk nets to leaf nets: [llength $trunk_sinks]"
 }
 
+# The tree builder clusters a lone register with others far away: lane
+# 3's u_bridge3/u_req_sync/meta, placed beside the register port, hung
+# on a leaf buffer 140 um off, had 118.6 ps of clock slew at TT and was
+# the latest register of lanes 0 and 3 (run 15). A register more than
+# 30 um from its leaf buffer is given a leaf buffer of its own beside it,
+# driven from the same net as its old leaf buffer, so it stays at the
+# same depth of the tree.
+set far_sink_reach 30000
+
+proc hang_far_sinks {block} {
+    set moved 0
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$inst findITerm SI] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+            continue
+        }
+        set leaf [$driver getInst]
+        if {![is_clock_buffer $leaf] || [clock_source $clock_pin] eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$leaf getLocation] lx ly
+        if {abs($lx - $x) + abs($ly - $y) <= $::far_sink_reach} {
+            continue
+        }
+        set upper [[$leaf findITerm A] getNet]
+        # Only letters, digits and underscores: an escaped bracket left in
+        # the name made the net's SPEF name unreadable (STA-1670).
+        set name clkleaf_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $upper
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts [format "%s: %.1f um from its leaf buffer %s, given %s" [$inst getName] \
+            [expr {(abs($lx - $x) + abs($ly - $y)) / 1000.0}] [$leaf getName] $name]
+        incr moved
+    }
+    puts "Registers given a leaf buffer of their own: $moved"
+}
+
 # The partitions block M1 to M6, so the wire from a lane's root buffer
 # at the south port to its tree in the band went round through a
 # channel: 240 to 320 um of M4 and M5, 190 ps at SS on global routes,
@@ -229,6 +280,7 @@ proc after_tree {block} {
     repair_design
     repair_clock_nets
     rehang_trunk_sinks $block
+    hang_far_sinks $block
     balance_scan_clock $block
 
     set_propagated_clock [all_clocks]
@@ -238,7 +290,10 @@ proc after_tree {block} {
         incr lane
     }
 
-    balance_bus_groups $block
+    # The bus stages are balanced after detailed route, in the clock ECO:
+    # balanced here on placement estimates (five BUFx4 on the west stage),
+    # the west stage came out 110 to 150 ps after the east once routed
+    # (run 15), against 8 ps here.
 
     # The register port's flops talk to the lanes' top registers, which
     # shift times on one clock. Its tree is delayed to their mean.
@@ -282,6 +337,74 @@ proc after_tree {block} {
         $clock_pin connect $sram_net
         puts "[$sram getName] clocked from [$feed_net getName] through [$buffer getName]"
     }
+
+    protect_clock_trees $block 1
+}
+
+# Timing repair after the tree cloned and rebuffered clock buffers of
+# the lane trees: 32 clones at the tree stage and rebuffers at global
+# route in run 15 (lane 2's tree then had two roots, and the clock ECO's
+# delay reached only part of it), and clones in lanes 1 and 2 again with
+# test_mode bounded to the partition pins only. Every cell and net of
+# the clock trees, below each clock mux down to the registers, is marked
+# dont_touch in the database, so later repair leaves them as built; the
+# clock ECO clears the marks for its own edits and sets them again.
+proc clock_tree_cells {block} {
+    set cells {}
+    set nets {}
+    set frontier {}
+    # The muxes themselves stay free: test_mode, their select, is buffered
+    # at global route, and a dont_touch mux refuses a buffer ahead of its
+    # pins (RSZ-3006). Their output nets are marked.
+    foreach inst [$block getInsts] {
+        if {[string match *_mux/u_mux [$inst getName]]} {
+            lappend frontier [[$inst findITerm Y] getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [$inst findITerm A] eq "NULL"} {
+                    continue
+                }
+                set output [$inst getFirstOutput]
+                if {$output eq "NULL" || [[$iterm getMTerm] getName] ne "A"} {
+                    continue
+                }
+                lappend cells $inst
+                lappend next [$output getNet]
+            }
+        }
+        set frontier $next
+    }
+    return [list $cells $nets]
+}
+
+# global_connect skips dont_touch cells, so the supply pins are joined
+# before the marks are set.
+proc protect_clock_trees {block flag} {
+    if {$flag} {
+        global_connect
+    }
+    lassign [clock_tree_cells $block] cells nets
+    foreach inst $cells {
+        $inst setDoNotTouch $flag
+    }
+    foreach net $nets {
+        $net setDoNotTouch $flag
+    }
+    puts "Clock tree cells [expr {$flag ? {marked} : {cleared}}] dont_touch: [llength $cells] cells, [llength $nets] nets"
 }
 
 # The output net of a clock's root buffer, found through the buffers
@@ -372,8 +495,23 @@ proc scan_arrival {mux} {
     stop_flow "no scan_clk arrival at $pin"
 }
 
+# The tree builder clones the fclk mux for the east bus stage
+# (clone_1_u_fclk_mux/u_mux), and the clone's scan input is balanced as
+# well: left on the early scan_clk net, it clocked the east stage in
+# shift 200 to 400 ps ahead of the mean of sclk, where the shift SDC
+# takes the output ports, and hold buffers on the nb_out paths followed
+# that broke their functional setup (run 15: an HB4xp67 of 134 ps on the
+# worst one, nb_out[134] at -65.5 ps).
 proc balance_scan_clock {block} {
-    set muxes [lmap {wrapper port} $::clock_muxes {$block findInst $wrapper/u_mux}]
+    set muxes {}
+    foreach inst [$block getInsts] {
+        if {[string match *_mux/u_mux [$inst getName]]} {
+            lappend muxes $inst
+        }
+    }
+    if {[llength $muxes] < [llength $::clock_muxes] / 2} {
+        stop_flow "[llength $muxes] clock muxes found, [expr {[llength $::clock_muxes] / 2}] expected at least"
+    }
     estimate_parasitics -placement
     set latest 0.0
     foreach mux $muxes {

@@ -354,3 +354,9 @@ puts "Scan chains: $scan_chains, longest $longest flops across levels, $lockup_c
 if {$longest > $chain_limit} {
     stop_flow "chain of $longest flops across levels exceeds $chain_limit"
 }
+
+# The top's outputs are buffered here, once the chains' scan_out ports
+# are driven; place.tcl then buffers the inputs. Without it the 92 AFE
+# outputs ran from the partition pins to the ports with no cell between
+# (sign-off port_buffers, run 15).
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# electrical.tcl          slew and capacitance repair on extracted parasitics
+# ----------------------------------------------------------------------
+
+# The top's long wires were repaired on global routes (route.tcl), and
+# 17 pins still came out over the 0.32 ns slew limit at SS once extracted
+# (sign-off, run 15: wire722/A 0.380 ns). Here repair_design runs on the
+# routed database with its extraction, and the changed nets are routed
+# again. Only new and resized cells may move.
+
+set script_dir [file dirname [file normalize [info script]]]
+set design     $::env(DESIGN)
+set build_dir  $::env(BUILD_DIR)
+set sdc_file   $::env(SDC)
+set_thread_count $::env(THREADS)
+
+source $script_dir/checks.tcl
+source $script_dir/$design.settings.tcl
+
+source $script_dir/platform.tcl
+source $script_dir/level_views.tcl
+read_db $::env(INPUT_DB)
+source $script_dir/rc.tcl
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_spef $::env(SPEF)
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build_dir/reports/electrical_before_$corner.rpt
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "Electrical repair at $corner: [llength $changed] cells added or resized"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# A net that lost a load to a new buffer keeps a stale wire: every net on
+# a changed cell is routed again.
+set touched 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "Electrical repair at $corner: $touched nets rerouted"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build_dir/reports/electrical_drc_$corner.rpt -verbose 1
+
+set drc_count 0
+set stream [open $build_dir/reports/electrical_drc_$corner.rpt r]
+foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type*" [string trim $line]]} {
+        incr drc_count
+    }
+}
+close $stream
+set stream [open $build_dir/reports/electrical_summary_$corner.rpt w]
+puts $stream [format "%-28s %8d" cells_changed [llength $changed]]
+puts $stream [format "%-28s %8d" nets_rerouted $touched]
+puts $stream [format "%-28s %8d" drc_violations $drc_count]
+close $stream
+# Routing violations are left to the final stage's report and to
+# sign-off's DRC, as after the hold ECO.
+puts "Electrical repair at $corner: $drc_count routing violations"
+
+check_supply_pins $block
+write_db $::env(OUTPUT_DB)

@@ -113,8 +113,12 @@ generators.
 Each physical stage runs in an OpenROAD session of its own on 8 threads,
 with one corner loaded: the clock tree and setup repair at SS, hold repair
 at FF and then SS, setup repair at global route, at the top a clock ECO
-that brings each lane's top registers to its partition's mean on
-extracted parasitics, and a hold ECO on extracted parasitics at FF and SS. Where the `signoff` command does not
+that brings each lane's top registers to its partition's mean and the
+earlier bus stage to the later one on extracted parasitics, and a hold
+ECO on extracted parasitics at FF (functional, and at the top shift as
+well) and SS, with an electrical repair at SS before the last hold pass
+at the top. The top marks its clock trees dont_touch once built, so that
+timing repair leaves them as built. Where the `signoff` command does not
 measure, own scripts stand in (`scripts/netsim`, `scripts/sta`,
 `scripts/check_floorplan.tcl`), each with a bad case in CI that it must
 fail.
