@@ -129,3 +129,16 @@ item with its figure. The figures that rest on the kit's SRAM views are
 estimates (integration notes, section 7). The partition's hclk timing
 views take the hclk registers on lclk, because the timing model writer
 gave no arcs behind the divider's gate.
+
+7. After Release 1.0
+====================
+
+The top was rebuilt after the release in run 16 (``runs/16_top_closure.rst``)
+on the same partition views, with its clock trees kept from timing
+repair, the bus stages balanced after detailed route, buffered outputs
+and an electrical repair on the extraction. ``electrical`` now passes,
+``nb_in`` hold, fclk insertion (350.0 ps) and skew (44.9 ps) and the top
+hold-buffer area (0.70%) are met; the east bus leg (-72.3 ps), shift hold
+from ``scan_en`` at FF (-63.7 ps) and lane 3's top tree (124.7 ps of skew)
+remain open. The README gives the current figures; sections 4 to 6 above
+stay those of the release.

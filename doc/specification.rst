@@ -590,7 +590,7 @@ latest register. The clock gates are therefore SLVT cells, which gain about
 
 Each lane clock mux is placed at its clock port, below the partition's
 ``lclk`` pin, and drives two buffers beside it: one for the partition pin,
-delayed to 90 ps from the port on placement estimates (about 98 ps once
+delayed to 90 ps from the port on placement estimates (99 to 101 ps once
 extracted), and one towards the root of the top's tree. The ``rclk`` tree
 is delayed to the mean of the lanes' arrivals. The ``fclk`` port is at the
 north middle, and its tree reaches only the two bus stage groups, 129 um

@@ -53,13 +53,12 @@ stage_inputs.clock_eco = build/$(1)/5_route.odb $(call COMMON,$(1)) $(LEVEL_VIEW
     $(addprefix $(LANE_VIEWS)/,cdr_lane.v cdr_lane_SS.spef cdr_lane.func.sdc) constraints/cdr_lane.sdc
 stage_inputs.eco   = build/$(1)/$(call eco_source,$(1)).odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,eco.tcl extract.tcl level_views.tcl stage_reports.tcl) constraints/$(1).func.sdc \
-    $(if $(filter cdr_quad,$(1)),$(call pnr,electrical.tcl) constraints/$(1).shift.sdc)
+    $(if $(filter cdr_quad,$(1)),$(call pnr,electrical.tcl))
 stage_inputs.final = build/$(1)/5_eco.odb $(call COMMON,$(1)) $(LEVEL_VIEWS) \
     $(call pnr,final.tcl level_views.tcl stage_reports.tcl)
 
 # The top's hold ECO starts from its clock ECO, the partition's from its
-# route. The top's SS pass follows two more: shift hold at FF and the
-# electrical repair at SS.
+# route. The top's SS pass follows the electrical repair at SS.
 eco_source = $(if $(filter cdr_quad,$(1)),5_clock_eco,5_route)
 eco_ss_source = $(if $(filter cdr_quad,$(1)),5_eco_EL,5_eco_FF)
 
@@ -111,17 +110,17 @@ build/$(1)/5_route.odb: $(STAMPS)/$(1).route
 # The ECO repairs hold on extracted parasitics, one corner a session: at
 # FF against the sign-off func SDC, where ports are timed on their own
 # clock, and at SS against the flow SDC. The top's clock ECO leaves the
-# extraction of its database beside it. At the top, the clock ECO moves
-# the lane registers' clocks after the last shift hold repair, so a pass
-# at FF against the shift SDC follows (run 15: 417 shift hold misses at
-# FF, scan_en into the lane registers), then the electrical repair at SS.
+# extraction of its database beside it. At the top the electrical repair
+# at SS comes before the SS pass. A hold pass at FF against the shift SDC
+# was tried in run 16 and taken out: with FF alone loaded it put three
+# HB4xp67 at the root of scan_en, and shift setup into the falling-edge
+# registers' SE pins, which have half a period after the 4 ns input
+# delay, missed by 343 ps at SS.
 build/$(1)/5_eco.odb: $(STAMPS)/$(1).eco
 	$(if $(filter cdr_lane,$(1)),$$(call run_stage,$(1),extract_route,SS,INPUT_DB=build/$(1)/5_route.odb SPEF=build/$(1)/5_route.spef))
 	$$(call run_stage,$(1),eco_FF,FF,INPUT_DB=build/$(1)/$(call eco_source,$(1)).odb SPEF=build/$(1)/$(call eco_source,$(1)).spef OUTPUT_DB=build/$(1)/5_eco_FF.odb SDC=constraints/$(1).func.sdc)
 	$$(call run_stage,$(1),extract_eco,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef)
-	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),eco_FS,FF,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=build/$(1)/5_eco_FS.odb SDC=constraints/$(1).shift.sdc))
-	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),extract_eco_FS,SS,INPUT_DB=build/$(1)/5_eco_FS.odb SPEF=build/$(1)/5_eco_FS.spef))
-	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),electrical_SS,SS,INPUT_DB=build/$(1)/5_eco_FS.odb SPEF=build/$(1)/5_eco_FS.spef OUTPUT_DB=build/$(1)/5_eco_EL.odb))
+	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),electrical_SS,SS,INPUT_DB=build/$(1)/5_eco_FF.odb SPEF=build/$(1)/5_eco_FF.spef OUTPUT_DB=build/$(1)/5_eco_EL.odb))
 	$(if $(filter cdr_quad,$(1)),$$(call run_stage,$(1),extract_electrical,SS,INPUT_DB=build/$(1)/5_eco_EL.odb SPEF=build/$(1)/5_eco_EL.spef))
 	$$(call run_stage,$(1),eco_SS,SS,INPUT_DB=build/$(1)/$(call eco_ss_source,$(1)).odb SPEF=build/$(1)/$(call eco_ss_source,$(1)).spef OUTPUT_DB=$$@)
 	cat build/$(1)/reports/eco_before_FF.rpt build/$(1)/reports/eco_before_SS.rpt
@@ -175,7 +174,10 @@ $(QUAD_CLOCK_ECO).odb: $(STAMPS)/cdr_quad.clock_eco
 	cat build/cdr_quad/reports/clock_eco.rpt
 
 # Must report FAIL on the window: the bad partition figures lie 300 ps
-# later than the routed top's lane registers can reach.
+# later than the routed top's lane registers can reach. Only the check
+# round runs here, so the earlier rounds' figures are missing and the
+# script also stops on them after writing its report; the target asks
+# for the window's FAIL lines in that report, whatever the exit status.
 CLOCK_ECO_BAD := build/cdr_quad/clock_eco_bad
 
 clock-eco-bad: build/cdr_quad/5_route.odb
@@ -187,7 +189,7 @@ clock-eco-bad: build/cdr_quad/5_route.odb
 	  ROUND=check INPUT_DB=$< SPEF=$(CLOCK_ECO_BAD)/5_route.spef \
 	  openroad -no_init -no_splash -exit $(PNR_DIR)/balance.tcl > $(CLOCK_ECO_BAD)/logs/balance_check.log 2>&1 || status=$$?; \
 	  grep -A6 'CLOCK ECO' $(CLOCK_ECO_BAD)/logs/balance_check.log; \
-	  test $$status -eq 0 && grep -q '^CLOCK ECO FAIL' $(CLOCK_ECO_BAD)/reports/clock_eco.rpt \
+	  echo "check round exit status $$status"; grep -q '^CLOCK ECO FAIL' $(CLOCK_ECO_BAD)/reports/clock_eco.rpt \
 	    && grep -q 'top registers outside' $(CLOCK_ECO_BAD)/reports/clock_eco.rpt
 
 # ======================================================================

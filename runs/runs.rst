@@ -32,4 +32,5 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 13    cdr_quad   24        global rt.  -41.3 ps     --           --           --    0         --    2,792        13_top_revision_placement.rst
 14    cdr_lane   24        sign-off    +38.0 ps     +22.4 ps     0 ps         +44   0         0     6,176        14_lane_clock_gate.rst
 15    cdr_quad   24        sign-off    -65.5 ps     --           --           -82   0         0     --           15_top_revision.rst
+16    cdr_quad   24        sign-off    -72.3 ps     --           --           -64   0         0     --           16_top_closure.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================

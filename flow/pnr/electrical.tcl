@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The delay cells are kept out of this repair: given them, repair_design
+# split a bus wire with two HB1xp67 of 200 ps slew, and nb_out[21] lost
+# 270 ps of setup (first run of this stage, run 16).
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -14,39 +14,41 @@ times, under a top `cdr_quad` with eight SRAMs, a register port and a
 
 The partition `cdr_lane` is **signed off**: its release run gave SIGNOFF
 PASS with 27 checks, and every own check passes. The top `cdr_quad` and
-so the block are **not signed off**: its release run left `slack`,
-`electrical` and `clocks` open, with two own checks (flat timing, flat
-insertion and skew), all listed in `signoff/pending`. With those rows,
-the recording run on commit f6a60c4 gave SIGNOFF OPEN with 26 checks
-passing. Release 1.0 goes on
-from this routed top (`doc/release_notes.rst`).
+so the block are **not signed off**: its last run (run 16, on the flow of
+commit 11b8781 with the revisions that follow it in `runs/`) left `slack`
+(the east bus leg's output setup, shift hold from `scan_en`) and `clocks`
+(port skew of lclk3) open, with two own checks (flat timing, flat
+insertion and skew), all listed in `signoff/pending`: `signoff run
+signoff/cdr_quad.toml --record` gave SIGNOFF OPEN with 27 checks passing.
+`electrical` now passes. Release 1.0 (`doc/release_notes.rst`) was judged on run 15.
 
 ## Targets and results
 
-The figures come from the release runs on commit f8c2f8a: run 14 for the
-partition (built by `make`, release run `signoff run
-signoff/cdr_lane.toml --release` from a clean clone) and run 15 for the top
-(built by `make`, release run from a clean clone of the same commit, own
-checks in the working checkout). Both are described in `runs/`.
+The partition's figures come from its release run on commit f8c2f8a
+(run 14, built by `make`, `signoff run signoff/cdr_lane.toml --release`
+from a clean clone). The top's come from run 16 (built by `make` in the
+working checkout on the committed flow, `signoff run
+signoff/cdr_quad.toml --record`, and `make -k own-checks`); the run table
+and each run's record are in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Loop latency | at most 20 lclk cycles | 12 on every window | bench, runs 14, 15 |
 | Update interval | one update per 8 lclk cycles | 8; 48 symbols a cycle a lane, 384 a update | bench, runs 14, 15 |
 | Sign-off, cdr_lane | SIGNOFF PASS | PASS, 27 checks | run 14 |
-| Sign-off, cdr_quad | SIGNOFF PASS | open: slack, electrical, clocks; crossings, equiv, rtl, ir, gatesim, DRC, LVS, routing and the rest pass | run 15 |
-| Setup and hold, both modes, SS TT FF | no negative slack | partition +22.4 ps setup, +14.2 ps hold; top -65.5 ps setup (east bus leg to `nb_out`), -82.3 ps hold (`nb_in` into the west stage), -43.7 ps shift hold at FF (missed) | runs 14, 15 |
-| Flat timing (own script) | no negative slack | SS shift passes; SS func setup -65.5 ps; func hold -753 ps (SS) and -824 ps (FF) from `scan_in` into the partitions' hclk chain heads; FF shift hold -35.3 ps (missed) | run 15 |
+| Sign-off, cdr_quad | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open: slack, clocks (electrical, DRC, LVS, IR, gatesim, crossings, equiv, rtl, mutants and the rest pass) | run 16 |
+| Setup and hold, both modes, SS TT FF | no negative slack | partition +22.4 ps setup, +14.2 ps hold; top functional setup and hold met except the east bus leg's output setup, -72.3 ps at SS (35 endpoints); shift hold -63.7 ps at FF from `scan_en` (231 endpoints) (missed) | runs 14, 16 |
+| Flat timing (own script) | no negative slack | SS shift passes; SS func setup -72.3 ps (bus) and -146.8 ps from `scan_in` into the partitions' chain heads (a scan-only path that sign-off does not time); FF func hold -0.6 ps; FF shift hold -60.3 ps (register port into `u_bridge3`) (missed) | run 16 |
 | Insertion, partition from its pin (SS) | lclk 250 ps, hclk 320 ps | lclk 211.2 mean, 224.3 ps latest; hclk 254.2 mean, 270.4 ps latest (met) | run 14 |
-| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs, 100 ps to the partition pin | partition registers 268.6 to 322.3 ps, hclk 320.5 to 368.5 ps, SRAMs up to 371.7 ps (met); top lane registers 291.0 to 316.3 ps mean, lclk0 latest 364.1 ps, fclk latest 354.1 ps, pins of lanes 0 and 2 at 117 ps (missed) | run 15 |
-| Skew | 80 ps within a level, 100 ps across | partition lclk 35.4, hclk 29.7 ps; top lclk3 55.0, lclk0 77.2 ps (met); lclk1 86.7, lclk2 194.5, fclk 130.6 ps (missed) | runs 14, 15 |
-| Hold-buffer area | under 8% of cell area per level | partition 6.15%; top 2.91% (met) | runs 14, 15 |
-| SLVT share | at most 35% of instances | pass | run 15 |
+| Insertion, flat from the top port (SS) | 350 ps lane clocks and fclk, 420 ps hclk, 595 ps SRAMs, 100 ps to the partition pin | partition registers 268.9 to 306.2 ps, hclk up to 352.4 ps, SRAMs up to 328.4 ps, top lane registers up to 344.1 ps, fclk 350.0 ps latest (met); partition pin of lane 3 at 101.0 ps (missed; lanes 0 to 2 at 99.0 to 99.6 ps) | run 16 |
+| Skew | 80 ps within a level, 100 ps across | partition lclk 35.4, hclk 29.7 ps; top lclk0 79.7, lclk1 44.8, lclk2 52.2, fclk 44.9 ps (met); top lclk3 124.7 ps within and across (missed) | runs 14, 16 |
+| Hold-buffer area | under 8% of cell area per level | partition 6.15%; top 0.70% (met) | runs 14, 16 |
+| SLVT share | at most 35% of instances | pass | run 16 |
 | Partition utilization | 54% | 52.13% final | run 14 |
-| Routing layers | M2-M6 partition, M2-M7 top | 0 overflow, 0 router violations at both levels | runs 14, 15 |
-| Static IR drop | 0.6% partition, 2.4% top | partition 0.32%, top 2.00% (M5 straps at 2.7 um over the gain SRAMs; 2.42% in run 12) | runs 14, 15 |
-| Scan chains | at most 400 flops across levels; every chain shifts | partition 16 of 228 to 240; top 73, longest 272, all shift | runs 14, 15 |
-| Four-state reset simulation | no control output unknown after reset | none at either level | runs 14, 15 |
+| Routing layers | M2-M6 partition, M2-M7 top | 0 overflow, 0 router violations at both levels | runs 14, 16 |
+| Static IR drop | 0.6% partition, 2.4% top | partition 0.32%, top 1.99% VDD, 1.89% VSS | runs 14, 16 |
+| Scan chains | at most 400 flops across levels; every chain shifts | partition 16 of 228 to 240; top 73, longest 272, all shift | runs 14, 16 |
+| Four-state reset simulation | no control output unknown after reset | none at either level | runs 14, 16 |
 | Coverage | 90% of lines and branches | lane 100%, 100%; quad passes | runs 14, 15 |
 | Mutants | 85% of all, 70% of control | lane 28 of 30, 18 of 20; quad passes (two proved equivalent by `make proofs`) | runs 14, 15 |
 | Partition size (estimate) | about 27,000 instances | 44,148 synthesized cells at 24 detector positions (1.64 times) | run 14 |
@@ -64,21 +66,24 @@ views of both levels (`make views`); the partition's sign-off.
 
 Open, with the reason (figures above, rows in `signoff/pending`):
 
-- Top bus: the east leg misses its output budget by 65.5 ps at SS, and
-  `nb_in` hold at the west stage misses by up to 82 ps because the west
-  stage's clock arrives 65 ps after the east's once routed. The stages'
-  trees were balanced at CTS on placement estimates; no fclk ECO after
-  route was run.
-- Top clocks: port skew on lclk0 (46.0 ps) and lclk2 (65.3 ps) against
-  45.2 ps, fclk 65.3 ps against 50 ps, and clock slew 118.6 ps at TT at
-  one synchronizer of `u_bridge3`.
-- Top lane 2: timing repair rebuffered the root of its tree, so the clock
-  ECO's delay reached only part of its registers (spread 194.5 ps).
-- Top electrical: 17 slew pins on long bus wires, and 92 AFE output ports
-  with no buffer between the partition pins and the ports.
-- Flat hold from `scan_in` into the partitions' hclk chain heads, a
-  scan-only path that the functional multicycle leaves at -753 ps when
-  timed flat on hclk.
+- Top bus: the east leg misses its output budget by 72.3 ps at SS. Its
+  repeater chain, from repair at global route, takes about 490 ps from
+  the stage to the port; no setup repair runs on the routed top. Three
+  attempts have missed it: stages at the edge columns (run 12, -178 ps),
+  stages in the band balanced at CTS (run 15, -65.5 ps, a hold buffer on
+  the leg), and stages balanced after route (run 16, -72.3 ps). `nb_in`
+  hold, fclk skew and fclk insertion are met.
+- Top shift hold at FF: `scan_en` into `u_bridge3/u_req_sync/meta` and
+  230 more SE pins, -63.7 ps. A hold pass at FF after the clock ECO fixed
+  them at the root of `scan_en` and broke shift setup into the
+  falling-edge registers by 343 ps, so it was taken out (run 16).
+- Top lane 3: its top registers spread over 124.7 ps (falling-edge
+  registers and lockups late), so skew, port skew (67.2 ps against
+  45.2 ps) and its partition pin (101.0 ps) miss.
+- Flat timing: functional setup from `scan_in` into the partitions' chain
+  heads (-146.8 ps), a scan-only path that the top SDC's exception no
+  longer covers once narrowed to the top's falling-edge heads; FF shift
+  hold from the register port into `u_bridge3` (-60.3 ps).
 - The partition is 1.64 times its instance estimate at 24 detector
   positions (the hclk update path, reciprocal and registers alone hold
   about 38,500 cells, run 04).
