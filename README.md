@@ -14,8 +14,8 @@ times, under a top `cdr_quad` with eight SRAMs, a register port and a
 
 The partition `cdr_lane` is **signed off**: its release run gave SIGNOFF
 PASS with 27 checks, and every own check passes. The top `cdr_quad` and
-so the block are **not signed off**: its last run (run 16, on the flow of
-commit 11b8781 with the revisions that follow it in `runs/`) left `slack`
+so the block are **not signed off**: its last run (run 16, built and judged on the flow as
+committed in 64c0217) left `slack`
 (the east bus leg's output setup, shift hold from `scan_en`) and `clocks`
 (port skew of lclk3) open, with two own checks (flat timing, flat
 insertion and skew), all listed in `signoff/pending`: `signoff run
