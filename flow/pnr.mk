@@ -172,8 +172,10 @@ build/cdr_quad/5_eco.odb: $(STAMPS)/cdr_quad.eco
 
 # After detailed route, each lane's top registers are brought to the mean
 # of its partition's registers, flat at SS on extracted parasitics, by
-# delay at the root of their tree and ECO routing (balance.tcl). A second
-# round runs on the new extraction. A register still outside the window
+# delay at the root of their tree and ECO routing (balance.tcl). Clones
+# that the tree stage left under names with a slash are renamed first,
+# since a SPEF read drops their pins. A second round runs on the new
+# extraction. A register still outside the window
 # after it is reported in clock_eco.rpt and judged by the insertion and
 # skew script.
 QUAD_CLOCK_ECO := build/cdr_quad/5_clock_eco
@@ -181,8 +183,9 @@ BALANCE_ENV    := SDC=constraints/cdr_quad.func.sdc PARTITION_LATENCY=build/cdr_
 
 $(QUAD_CLOCK_ECO).odb: $(STAMPS)/cdr_quad.clock_eco
 	$(call run_stage,cdr_quad,latency_lane,SS,REPORT=build/cdr_quad/reports/clock_eco_partition.rpt)
-	$(call run_stage,cdr_quad,extract_route,SS,INPUT_DB=build/cdr_quad/5_route.odb SPEF=build/cdr_quad/5_route.spef)
-	$(call run_stage,cdr_quad,balance_1,SS,$(BALANCE_ENV) ROUND=1 INPUT_DB=build/cdr_quad/5_route.odb SPEF=build/cdr_quad/5_route.spef OUTPUT_DB=$(QUAD_CLOCK_ECO)_1.odb)
+	$(call run_stage,cdr_quad,balance_names,SS,$(BALANCE_ENV) ROUND=names INPUT_DB=build/cdr_quad/5_route.odb OUTPUT_DB=$(QUAD_CLOCK_ECO)_0.odb)
+	$(call run_stage,cdr_quad,extract_route,SS,INPUT_DB=$(QUAD_CLOCK_ECO)_0.odb SPEF=build/cdr_quad/5_route.spef)
+	$(call run_stage,cdr_quad,balance_1,SS,$(BALANCE_ENV) ROUND=1 INPUT_DB=$(QUAD_CLOCK_ECO)_0.odb SPEF=build/cdr_quad/5_route.spef OUTPUT_DB=$(QUAD_CLOCK_ECO)_1.odb)
 	$(call run_stage,cdr_quad,extract_balance_1,SS,INPUT_DB=$(QUAD_CLOCK_ECO)_1.odb SPEF=$(QUAD_CLOCK_ECO)_1.spef)
 	$(call run_stage,cdr_quad,balance_2,SS,$(BALANCE_ENV) ROUND=2 INPUT_DB=$(QUAD_CLOCK_ECO)_1.odb SPEF=$(QUAD_CLOCK_ECO)_1.spef OUTPUT_DB=$(QUAD_CLOCK_ECO)_2.odb)
 	$(call run_stage,cdr_quad,extract_balance_2,SS,INPUT_DB=$(QUAD_CLOCK_ECO)_2.odb SPEF=$(QUAD_CLOCK_ECO).spef)

@@ -50,8 +50,10 @@ source $script_dir/rc.tcl
 # reader takes that name for a path through the hierarchy, so each later
 # session lost the parasitics of its pins (STA-1648) and read the east
 # bus stage's clock 25 ps earlier than sign-off did (second build of run
-# 19). Such clones are renamed here, before the first extraction that the
-# ECO rounds read back.
+# 19). Such clones are renamed in a session of their own (ROUND names),
+# ahead of the first extraction, so that every round reads the clone's
+# parasitics. Run 20 renamed them in round 1 after that extraction, and
+# round 1 took its fclk step 25 ps off.
 set top_module [[ord::get_db_block] getTopModule]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -59,6 +61,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst rename [string map {/ _} $name]
         puts "$name renamed [$inst getName]"
     }
+}
+if {$round eq "names"} {
+    write_db $::env(OUTPUT_DB)
+    exit 0
 }
 
 set ::clock_tree_built 1
