@@ -120,19 +120,53 @@ proof = mkdir -p $(PROOF_DIR)/mutants && \
   (cd tests/proofs && sby -f -d ../../$(PROOF_DIR)/$(1)_$(4) $(1).sby $(4) > /dev/null) && \
   cat $(PROOF_DIR)/$(1)_$(4)/status
 
+# The proofs run side by side, four at a time, each on one core. The
+# gain word's four proofs take 3 to 13 minutes each and one ran past 15
+# minutes on a loaded machine, so they stand apart from the test command
+# as proofs-long. Their bad case stays in proofs-bad.
+PROOF_RUNS := afe_load sram_clock k_load recip_valid
+PROOF_LONG := gain_clear-phase gain_clear-freq gain_clear-base gain_clear-tap
+PROOF_BAD  := afe_load sram_clock k_load recip_valid gain_clear
+
+.PHONY: proofs-long $(addprefix proof-,$(PROOF_RUNS) $(PROOF_LONG)) $(addprefix proof-bad-,$(PROOF_BAD))
+
 proofs:
+	$(MAKE) -j 4 --output-sync=target $(addprefix proof-,$(PROOF_RUNS))
+
+proofs-long:
+	$(MAKE) -j 4 --output-sync=target $(addprefix proof-,$(PROOF_LONG))
+
+proof-afe_load:
 	$(call proof,afe_load,rtl/lane/afe_out.sv,tests/proofs/afe_out.sed,mutant)
+proof-sram_clock:
 	$(call proof,sram_clock,rtl/top/sram_gain.sv,tests/proofs/sram_gain.sed,mutant)
+proof-k_load:
 	$(call proof,k_load,rtl/lane/kalman_update.sv,tests/proofs/kalman_update.sed,mutant)
+proof-recip_valid:
+	$(call proof,recip_valid,rtl/lane/recip_pq.sv,tests/proofs/recip_pq.sed,mutant)
+
+# One task a gain: the four together did not finish in 15 minutes.
+$(addprefix proof-gain_clear-,phase freq base tap): proof-gain_clear-%:
+	$(call proof,gain_clear,rtl/lane/gain_sched.sv,tests/proofs/gain_sched.sed,$*)
 
 # Must end in FAIL with a counterexample, never in an error or a time-out.
 proofs-bad:
-	status=0; { $(call proof,afe_load,rtl/lane/afe_out.sv,tests/cases/proofs_bad/afe_out.sed,bad); } || status=$$?; \
-	test $$status -ne 0 && grep -q '^FAIL' $(PROOF_DIR)/afe_load_bad/status
-	status=0; { $(call proof,sram_clock,rtl/top/sram_gain.sv,tests/cases/proofs_bad/sram_gain.sed,bad); } || status=$$?; \
-	test $$status -ne 0 && grep -q '^FAIL' $(PROOF_DIR)/sram_clock_bad/status
-	status=0; { $(call proof,k_load,rtl/lane/kalman_update.sv,tests/cases/proofs_bad/kalman_update.sed,bad); } || status=$$?; \
-	test $$status -ne 0 && grep -q '^FAIL' $(PROOF_DIR)/k_load_bad/status
+	$(MAKE) -j 4 --output-sync=target $(addprefix proof-bad-,$(PROOF_BAD))
+
+# $(call proof_bad,PROOF,RTL,SED) passes only if the proof fails.
+proof_bad = status=0; { $(call proof,$(1),$(2),$(3),bad); } || status=$$?; \
+  test $$status -ne 0 && grep -q '^FAIL' $(PROOF_DIR)/$(1)_bad/status
+
+proof-bad-afe_load:
+	$(call proof_bad,afe_load,rtl/lane/afe_out.sv,tests/cases/proofs_bad/afe_out.sed)
+proof-bad-sram_clock:
+	$(call proof_bad,sram_clock,rtl/top/sram_gain.sv,tests/cases/proofs_bad/sram_gain.sed)
+proof-bad-k_load:
+	$(call proof_bad,k_load,rtl/lane/kalman_update.sv,tests/cases/proofs_bad/kalman_update.sed)
+proof-bad-recip_valid:
+	$(call proof_bad,recip_valid,rtl/lane/recip_pq.sv,tests/cases/proofs_bad/recip_pq.sed)
+proof-bad-gain_clear:
+	$(call proof_bad,gain_clear,rtl/lane/gain_sched.sv,tests/cases/proofs_bad/gain_sched.sed)
 
 # ======================================================================
 # Physical stages and own checks

@@ -119,17 +119,31 @@ proc pin_slack {pin side} {
     return $slack
 }
 
+# A path found before a swap is stale after it, and reading it again
+# crashed OpenSTA in getProperty (run 22). Each endpoint's path is found
+# afresh, and its hold buffers are listed before any of them is swapped.
 proc relieve_hold_buffers {} {
     global delay_cells
     set swaps 0
-    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-    foreach path $paths {
-        set endpoint [get_property $path endpoint]
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_property $path endpoint]
+    }
+    foreach endpoint $endpoints {
+        set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set buffers {}
         foreach point [get_property $path points] {
             set inst [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$inst eq "" || ![string match hold* [get_full_name $inst]]} {
-                continue
+            if {$inst ne "" && [string match hold* [get_full_name $inst]]
+                && [get_full_name $inst] ni $buffers} {
+                lappend buffers [get_full_name $inst]
             }
+        }
+        foreach name $buffers {
+            set inst [get_cells $name]
             set original [get_property $inst ref_name]
             set index [lsearch -exact $delay_cells $original]
             if {$index < 0 || [pin_slack $endpoint max] >= 0} {
