@@ -234,7 +234,21 @@ _FF.spef
 
 The Liberty views are written with an SDC that has no ``set_driving_cell``,
 because a driving cell on a clock port would be counted into every arc and
-make hold at the next level look better than it is. The mode SDCs of the
+make hold at the next level look better than it is.
+
+OpenSTA's ``write_timing_model`` leaves out the OCV derates of the SDC. The
+next level derates the views' delay arcs as it derates any cell, but it
+does not derate their setup and hold values, which would then lack the
+variation of the paths behind each input. Each input's setup and hold
+values are therefore raised, in the session that writes the view, by the
+change of its worst path when the derates are taken off, less the change
+at the input itself. At ``slc_vld`` of the partition at SS this is
+14.0 ps of setup, the amount by which the flat timing read that input
+worse than the view did. The margin comes from each input's worst path
+alone. The top's input delays count from the register nearest the mean
+arrival of its own registers, which on the views leaves out the
+partitions' registers (9.9 ps earlier than flat at ``l3_slc_vld``), so
+paths through the partitions are judged by flat timing. The mode SDCs of the
 views hold the level's flow SDC in place of the line that sources it, so
 each reads on its own. The flow SDC sources the sign-off command's SDC
 procedures (``at_mean_arrival``) from its installation, so the SDCs are
@@ -243,33 +257,22 @@ read on a machine with that command.
 9. Open Items
 =============
 
-The partition is signed off (run 14). The top, and so the block, is not
-signed off: the items in the following table are open after its release
-run (run 15, commit f8c2f8a).
+Both levels are signed off. The partition gave SIGNOFF PASS in run 20 and
+the top in run 22 (commit 12c226d), and every own check passes at both
+levels. The items in the following table remain open.
 
 ==========================================  ==========================================  ========
-Item                                        Figure against target                       Run
+Item                                        State                                       Run
 ==========================================  ==========================================  ========
-cdr_quad sign-off ``slack``                 setup -65.5 ps at SS, east bus leg to       15
-                                            ``nb_out``; hold -82.3 ps at SS on
-                                            ``nb_in`` into the west stage; shift hold
-                                            -43.7 ps at FF into ``u_bridge3``
-cdr_quad sign-off ``electrical``            17 pins over 0.32 ns of slew at SS (worst   15
-                                            0.380 ns); 92 AFE output ports with no
-                                            buffer between partition pin and port
-cdr_quad sign-off ``clocks``                port skew 46.0 ps (lclk0), 65.3 ps (lclk2)  15
-                                            against 45.2 ps, 65.3 ps (fclk) against
-                                            50 ps; clock slew 118.6 ps at TT against
-                                            60 ps at one synchronizer
-flat timing                                 SS func setup -65.5 ps; func hold -753 ps   15
-                                            (SS) and -824 ps (FF) from ``scan_in``
-                                            into the partitions' hclk chain heads;
-                                            FF shift hold -35.3 ps
-insertion and skew, flat                    fclk 354.1 ps latest, 130.6 ps skew; lclk0  15
-                                            top latest 364.1 ps; lclk2 top spread
-                                            194.5 ps; partition pins of lanes 0 and 2
-                                            at 117 ps against 100 ps
-mutants                                     lane 3, 27, 100, 110 and quad 26 survive    14, 15
-                                            with neither a test nor a proof
+lane mutant 3                               a shadow register's gate clock inverted,    20
+                                            seen only in test mode, which the
+                                            specification leaves open; neither a
+                                            test nor a proof
+lane mutant 27                              proved equivalent by ``make proofs-long``,  22
+                                            outside the test command (3 to 13 minutes
+                                            a proof)
+partition views                             input derates carried as margins from each  22
+                                            input's worst path (section 8); paths
+                                            through the partitions are judged flat
 SRAM figures                                estimates on the kit's views (section 7)    --
 ==========================================  ==========================================  ========

@@ -157,3 +157,11 @@ renames the fclk mux clone whose name the flow's SPEF reads could not
 resolve, and sizes cells on the last ECO pass. Both levels were rebuilt in
 a clean clone and gave SIGNOFF PASS with every own check passing, and a
 second build of the top gave the same database byte for byte.
+
+Run 21 (``runs/21_clock_eco_names.rst``) renames the fclk mux clone ahead
+of the clock ECO's first extraction, so that one delay cell balances the
+bus stages. Run 22 (``runs/22_view_derates.rst``) writes the partition's
+views with the derate of each input, which ``write_timing_model`` leaves
+out, rebuilt the top on them and gave SIGNOFF PASS with 29 checks, with
+every own check passing. Lane mutant 27 and quad mutant 26 are proved
+equivalent there. The README gives the figures of these runs.

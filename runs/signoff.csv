@@ -30,16 +30,16 @@ cdr_quad,bench_symbols_per_cycle,48
 cdr_quad,bench_symbols_per_update,384
 cdr_quad,bench_update_interval_cycles,8
 cdr_quad,bench_windows_checked,2686
-cdr_quad,cell_area_um2,2512.4
+cdr_quad,cell_area_um2,2535.84
 cdr_quad,core_area_um2,100467
 cdr_quad,die_area_um2,102288
 cdr_quad,excepted_endpoints,745
 cdr_quad,exceptions,10
-cdr_quad,hold_slack_ns,0.005534
+cdr_quad,hold_slack_ns,0.004361
 cdr_quad,max_delays_ns,0.9
 cdr_quad,period_ns,0.903
-cdr_quad,power_mw,116.778
-cdr_quad,setup_slack_ns,0.031413
+cdr_quad,power_mw,116.846
+cdr_quad,setup_slack_ns,0.03508
 cdr_quad,synth_cells,9571
 cdr_quad,timed_endpoints,18944
-cdr_quad,wire_length_um,672944
+cdr_quad,wire_length_um,673158
