@@ -181,15 +181,27 @@ proof-bad-gain_clear:
 # ======================================================================
 
 # Every level is built from its netlist to GDS, the partition first, and
-# judged whole by the sign-off command, then by the own checks, in this
-# order. A level that fails sign-off does not stop the other checks.
-.PHONY: signoff signoff-cdr_lane signoff-cdr_quad own-checks
+# judged whole by the sign-off command and by the own checks. The top's
+# stages need only the partition's views, so the partition's sign-off runs
+# beside the top's build, and the own checks beside the top's sign-off,
+# three jobs at a time (the flow's stages on FLOW_THREADS cores, each
+# sign-off on THREADS). A level that fails sign-off does not stop the
+# other checks, and the target fails if any did.
+#
+# RELEASE=1 passes --release to both sign-off runs, so that the release
+# bars are judged in the same run: make signoff RELEASE=1 THREADS=6.
+RELEASE ?= 0
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
-signoff-cdr_lane: build/cdr_lane/6_final.gds build/cdr_lane/6_final.odb build/cdr_lane/1_synth.v
-	signoff run signoff/cdr_lane.toml -j $(THREADS) --out build/signoff/cdr_lane
+.PHONY: signoff signoff-cdr_lane signoff-cdr_quad own-checks own-checks-built
 
-signoff-cdr_quad: build/cdr_quad/6_final.gds build/cdr_quad/6_final.odb build/cdr_quad/1_synth.v views
-	signoff run signoff/cdr_quad.toml -j $(THREADS) --out build/signoff/cdr_quad
+signoff-cdr_lane: build/cdr_lane/6_final.gds build/cdr_lane/6_final.odb build/cdr_lane/1_synth.v \
+    build/cdr_lane/reports/final_modes.rpt
+	signoff run signoff/cdr_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cdr_lane
+
+signoff-cdr_quad: build/cdr_quad/6_final.gds build/cdr_quad/6_final.odb build/cdr_quad/1_synth.v abstract \
+    build/cdr_quad/reports/final_modes.rpt
+	signoff run signoff/cdr_quad.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cdr_quad
 
 # What the sign-off command does not measure: scan shift through every
 # chain, the four-state reset simulation, flat timing, insertion and skew,
@@ -197,5 +209,9 @@ signoff-cdr_quad: build/cdr_quad/6_final.gds build/cdr_quad/6_final.odb build/cd
 own-checks:
 	$(MAKE) -k scan-shift reset-x sta-checks
 
+# The own checks once both levels and the partition's views are built.
+own-checks-built: build/cdr_lane/6_final.odb build/cdr_quad/6_final.odb abstract
+	$(MAKE) -k -j 1 own-checks
+
 signoff:
-	$(MAKE) -k signoff-cdr_lane signoff-cdr_quad own-checks
+	$(MAKE) -k -j 3 signoff-cdr_lane signoff-cdr_quad own-checks-built views

@@ -131,6 +131,36 @@ $(eval $(call level_rules,cdr_lane))
 $(eval $(call level_rules,cdr_quad))
 
 # ======================================================================
+# Final layout in each sign-off mode
+# ======================================================================
+
+# The final stage's reports use the flow SDC, whose port delays take
+# other reference pins than the sign-off modes. Each mode is timed again
+# at each corner with its own SDC on the final extraction, one session
+# each (final_modes.tcl), and final_modes.rpt gathers the worst path of
+# each class of check for reading beside sign-off's.
+FINAL_MODES := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+define final_mode_rules
+build/$(1)/reports/final_mode_%.rpt: build/$(1)/6_final.odb $(call pnr,final_modes.tcl platform.tcl checks.tcl level_views.tcl) \
+    constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc $(LEVEL_VIEWS)
+	mkdir -p build/$(1)/logs build/$(1)/reports
+	DESIGN=$(1) BUILD_DIR=build/$(1) THREADS=2 MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  LANE_VIEWS=$(LANE_VIEWS) REPORT=$$@.tmp \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/final_modes.tcl > build/$(1)/logs/final_mode_$$*.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/final_mode_$$*.log; exit 1; }
+	mv $$@.tmp $$@
+
+build/$(1)/reports/final_modes.rpt: $(foreach session,$(FINAL_MODES),build/$(1)/reports/final_mode_$(session).rpt)
+	{ grep -h -m1 '^mode ' $$<; grep -h -E '^(func|shift) ' $$^; } > $$@
+	test $$$$(grep -c -E '^(func|shift) ' $$@) -eq $$$$((6 * $(words $(FINAL_MODES))))
+	cat $$@
+endef
+
+$(eval $(call final_mode_rules,cdr_lane))
+$(eval $(call final_mode_rules,cdr_quad))
+
+# ======================================================================
 # ECO on the routed database
 # ======================================================================
 
@@ -301,7 +331,7 @@ place: build/$(DESIGN)/3_place.odb
 cts: build/$(DESIGN)/4_cts.odb
 route: build/$(DESIGN)/5_route.odb
 clock-eco: $(QUAD_CLOCK_ECO).odb
-final: build/$(DESIGN)/6_final.odb
+final: build/$(DESIGN)/6_final.odb build/$(DESIGN)/reports/final_modes.rpt
 gds: build/$(DESIGN)/6_final.gds
 
 # ======================================================================
