@@ -2,7 +2,7 @@
 # pnr.mk                  physical stages of both levels
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place cts route clock-eco final gds views views-cdr_lane views-cdr_quad abstract bumps pictures FORCE
+.PHONY: floorplan place cts route clock-eco final gds views views-cdr_lane views-cdr_quad abstract bumps pictures instances FORCE
 .PHONY: check-floorplan check-floorplan-bad check-sdc-bad clock-eco-bad
 
 PNR_DIR     := flow/pnr
@@ -370,13 +370,37 @@ bumps: build/cdr_quad/6_final.def
 	python3 scripts/bumps.py $< --output signoff/cdr_quad.bumps.toml
 
 # ======================================================================
+# Instance counts
+# ======================================================================
+
+# Placed instances of each final database by kind, against the
+# requirements' size estimates (instances.tcl).
+build/%/reports/instances.rpt: build/%/6_final.odb $(PNR_DIR)/instances.tcl
+	DESIGN=$* BUILD_DIR=build/$* CORNER=SS LANE_VIEWS=$(LANE_VIEWS) REPORT=$@ \
+	  openroad -no_init -no_splash -exit $(PNR_DIR)/instances.tcl > build/$*/logs/instances.log 2>&1 \
+	  || { tail -n 20 build/$*/logs/instances.log; exit 1; }
+	cat $@
+
+instances: build/cdr_lane/reports/instances.rpt build/cdr_quad/reports/instances.rpt
+
+# ======================================================================
 # Layout pictures
 # ======================================================================
 
 # Committed under doc/images from the final databases.
-doc/images/%_final.png: build/%/6_final.odb $(PNR_DIR)/picture.tcl
+# OpenROAD draws the picture at 1200 pixels; ImageMagick's convert brings
+# it to 1000 pixels and 64 colours, a few hundred kilobytes at most, and
+# draws the README's small picture of the top at 640 pixels.
+build/%/picture.png: build/%/6_final.odb $(PNR_DIR)/picture.tcl
 	DESIGN=$* BUILD_DIR=build/$* CORNER=SS LANE_VIEWS=$(LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  IMAGE=$@ openroad -no_init -no_splash -exit $(PNR_DIR)/picture.tcl > build/$*/logs/picture.log 2>&1 \
 	  || { tail -n 20 build/$*/logs/picture.log; exit 1; }
 
-pictures: doc/images/cdr_lane_final.png doc/images/cdr_quad_final.png
+doc/images/%_final.png: build/%/picture.png
+	convert $< -resize 1000x -colors 64 PNG8:$@
+	test $$(stat -c %s $@) -le 400000
+
+doc/images/cdr_quad_small.png: build/cdr_quad/picture.png
+	convert $< -resize 640x -colors 64 PNG8:$@
+
+pictures: doc/images/cdr_lane_final.png doc/images/cdr_quad_final.png doc/images/cdr_quad_small.png
