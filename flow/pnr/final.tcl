@@ -14,8 +14,6 @@ source $script_dir/platform.tcl
 source $script_dir/level_views.tcl
 read_db $build_dir/5_eco.odb
 source $script_dir/rc.tcl
-set ::clock_tree_built 1
-read_checked_sdc $sdc_file
 set block [ord::get_db_block]
 
 # ======================================================================
@@ -56,6 +54,12 @@ foreach spef_corner {SS TT FF} {
     write_spef $build_dir/6_final_$spef_corner.spef
 }
 read_spef $build_dir/6_final_SS.spef
+
+# The SDC is read after the extraction. The port delays count from the
+# mean clock arrival at read time, and without wire parasitics that picks
+# another reference register (sclk hold at rp_wdata read 49 ps short).
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
 
 source $script_dir/stage_reports.tcl
 write_stage_summary $build_dir/reports/final_summary_$corner.rpt $corner
