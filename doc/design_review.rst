@@ -13,9 +13,11 @@ The plan was reviewed before design work against the requirements alone.
 Each review worked concrete cases through the plan and reported only faults
 that it could show with a failing case. The findings and their fixes are
 listed in the following table. Severity is S (serious) or M (minor). The last
-column names the test or run that covers the finding and its state after
-runs 11 and 12 (``runs/``), where every bench run named passes, on the RTL
-and on the partition's netlists.
+column names the test or run that covers the finding and its state at the
+release run of release 1.1, run 23 (``runs/23_release.rst``), in which
+both levels gave SIGNOFF PASS and every own check and every bench run
+named passed. The state of sections 1 and 3 after the earlier runs is kept
+in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +39,8 @@ and on the partition's netlists.
        in reset (specification 3.3).
      - Bench run ``test=resets`` (every lane reset in mid-traffic, at the
        minimum length, from a random start); four-state reset simulation of
-       both final netlists (run 10: no control output unknown, with the
-       power-on order of specification 3.1).
+       both final netlists with the power-on order of specification 3.1.
+       Met: no control output unknown at either level (run 23).
    * - 2
      - Insertion delay not split between levels: a partition built to
        350 ps behind the top's clock mux lands at 410 to 470 ps flat.
@@ -46,18 +48,20 @@ and on the partition's netlists.
      - 100 ps from the top port to the partition pin, 250 ps (``lclk``) and
        320 ps (``hclk``) in the partition. The top's lane registers are built
        to the partition's flat mean.
-     - Insertion and skew script. Open: the partition keeps its lclk
-       share (237.6 ps mean) but not hclk's (366.1 ps, run 11). Flat, the
-       partition pins arrive 104.9 to 106.3 ps after the top port against
-       100 ps and the partitions' registers stand at 295.5 to 334.8 ps,
-       but the top's lane registers stand at 403 to 521 ps mean, 209 to
-       322 ps from them across levels (run 12).
+     - Insertion and skew script. Met (run 23): in the partition from its
+       pin, lclk 211.2 ps mean, 224.3 ps latest, and hclk 254.2 ps mean,
+       270.4 ps latest; flat, the partition pins arrive 83.6 to 85.0 ps
+       after the top port, the top's lane registers stand at 278.7 to
+       288.5 ps mean beside their partitions' 275.7 to 277.0 ps, and
+       skew across levels is 41.0 to 58.2 ps against 100 ps. Runs 11 and
+       12 had missed (hclk 366.1 ps; top lane registers 403 to 521 ps).
    * - 3
      - The partition outline sized at synthesis routes at 63 to 72%
        utilization.
      - S
      - Core = (synthesized area + 0.073 um2 a flop) x 1.15 / 0.54.
-     - Floorplan check of the placed partition in CI.
+     - Floorplan check of the placed partition in CI. Met: 52.13%
+       utilization in the final partition (run 23).
    * - 4
      - A shared 40 um bump array given to sign-off as points cannot meet a
        3% drop.
@@ -65,20 +69,24 @@ and on the partition's netlists.
      - Bumps at most 40 um apart for each rail, given as pad footprints on
        the M9 straps; M5 straps over the SRAM pins; 0.6% in the partition
        and 2.4% in the top.
-     - Sign-off ``ir``: the partition drops 0.25% (run 11); the top, fed
-       at its bumps given as pad footprints (``signoff/cdr_quad.bumps.toml``),
-       drops 2.42% (VDD) and 2.46% (VSS) at the gain SRAMs against 2.4%
-       once M6 straps cross the SRAM row (run 12, open; 38.7% in run 10).
+     - Sign-off ``ir``, with the top fed at its bumps given as pad
+       footprints (``signoff/cdr_quad.bumps.toml``). Met (run 23): the
+       partition drops 0.32% against 0.6%, the top 1.99% (VDD) and 1.89%
+       (VSS) against 2.4%, with M5 straps at 2.7 um over the SRAM pins.
+       Run 12 had missed at 2.42% and 2.46% (38.7% in run 10). The top's
+       figure rests on the kit's SRAM views and is an estimate.
    * - 5
      - The flow repairs against one SDC, so with ``scan_en`` held no shift
        path gets hold repair.
      - S
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, with each
        functional clock and ``sclk`` exclusive behind their clock mux.
-     - Flow SDC from the first run; sign-off hold in ``shift`` at FF passes
-       in the partition (run 11); at the top it misses by -131 ps at
-       sign-off and -131.5 ps at FF in flat timing, from the register port
-       into lane 3, whose top tree arrives late (run 12, open).
+     - Flow SDC from the first run; sign-off hold in ``shift`` at SS, TT
+       and FF at both levels, and flat timing in shift. Met (run 23): the
+       top's worst shift hold is +4.4 ps at SS (``rp_wdata[9]``) and
+       +7.7 ps at FF, the partition's +14.2 ps at FF, and flat hold
+       +3.5 ps at FF. Run 12 had missed by -131 ps from the register port
+       into lane 3.
    * - 6
      - The innovation variance has no floor, so after reset or idle windows
        the normalized gain overflows and the first window wraps ``afe_pi``.
@@ -90,21 +98,21 @@ and on the partition's netlists.
      - The ``fclk`` tree adds 373 to 416 ps at SS against 350 ps.
      - M
      - Low-Vt ``BUFx12f`` on M6 and M7 with clock wire RC of those layers.
-     - Insertion script, flat at SS. Open: with the bus flops held to their
-       edge columns, fclk stands at 407.2 ps mean, 502.5 ps latest and
-       129.4 ps of skew (run 12). The low-Vt BUFx12f trunk on M6 and M7 was
-       not built; the 182.3 ps of run 10 had the bus flops spread over the
-       die.
+     - Insertion script, flat at SS. Met (run 23), with the bus stages
+       moved into the band (row 15): fclk 293.6 ps mean, 307.1 ps latest
+       and 20.8 ps of skew against 350 ps and 80 ps. The low-Vt BUFx12f
+       trunk on M6 and M7 was not built; row 15's move made it needless.
+       Run 12 had missed at 502.5 ps latest and 129.4 ps of skew.
    * - 8
      - Over the SRAMs only M6 is free, and the bus and register wires fill
        71% of its tracks.
      - M
      - Band raised to about 56 um with an M4 corridor of about 14 um above
        the monitor SRAMs, and no M6 straps where the bus runs.
-     - Top global route: 0 overflow, 17.6% of resources used, and no
-       congested tile, so no congestion map is written (run 12). The M6
-       power straps now cross the SRAM row, and only the corridor is kept
-       free of them, since without them the SRAMs dropped 38.7%.
+     - Top global route: 0 overflow and no congested tile (run 12, and
+       run 23 with 0 overflow and 0 router violations). The M6 power
+       straps cross the SRAM row, and only the corridor is kept free of
+       them, since without them the SRAMs dropped 38.7% (run 10).
    * - 9
      - A reacquire late in a window misses the read already issued, so the
        next update runs on a tracking gain.
@@ -197,9 +205,11 @@ means that no run has covered the row yet.
        reaches only the two groups (specification 7.2 and 8).
      - Sign-off setup at SS on the three legs and hold at FF on ``nb_in``;
        insertion and skew script for ``fclk``; hold-buffer script, port
-       class. Run 15: bus setup -178 -> -65.5 ps (east leg still misses),
-       ``nb_in`` hold -82.3 ps at SS, fclk 354.1 ps latest and 130.6 ps
-       skew (open); top hold buffers 2.91% (met).
+       class. Met (run 23): the east leg's output setup +36.2 ps at SS
+       and the worst func setup +35.1 ps; ``nb_in`` hold met at every
+       corner; fclk 307.1 ps latest and 20.8 ps of skew; top hold buffers
+       2.58%, port class 0.18%. Run 15 had missed on the east leg
+       (-65.5 ps), ``nb_in`` hold and fclk.
    * - 16
      - The divider flop, its select inverter and the AO22 take about
        125 ps before the ``hclk`` tree, so the partition's ``hclk`` stands at
@@ -212,8 +222,9 @@ means that no run has covered the row yet.
        the lane reset. The gate adds about 40 ps at SS before the ``hclk``
        tree (specification 2 and 3).
      - Insertion and skew script on the partition: ``hclk`` 254.2 ps
-       mean, 270.4 ps latest (run 14). Four-state reset simulation of the
-       partition's final netlist passed (run 14). Bench runs
+       mean, 270.4 ps latest against 320 ps (met, runs 14 and 23).
+       Four-state reset simulation of the partition's final netlist passed
+       (runs 14 and 23). Bench runs
        ``test=resets``, ``test=minreset`` and ``test=testmode``, the last
        checking window 0 at k0+6 with ``hclk`` equal to ``lclk``.
    * - 17
@@ -227,8 +238,10 @@ means that no run has covered the row yet.
        partitions' flat mean by a clock ECO on the routed design (row R2,
        specification 8).
      - Insertion and skew script, flat, on the final extraction; flat
-       timing script. Run 15: top lane means 291.0 to 316.3 ps, within
-       6 ps of their partitions'; lane 2 spread 194.5 ps (open).
+       timing script. Met (run 23): top lane means 278.7 to 288.5 ps
+       beside their partitions' 275.7 to 277.0 ps, top lane skew 33.7 to
+       47.8 ps, across levels 41.0 to 58.2 ps; flat setup +24.8 ps and
+       hold +3.5 ps. Run 15 had left lane 2 spread over 194.5 ps.
    * - 18
      - Chains mix lane, ``fclk`` and ``rclk`` flops and are headed by the
        top's falling-edge flops. 20 chains end on ``fclk`` or ``rclk`` flops
@@ -244,8 +257,10 @@ means that no run has covered the row yet.
        ``scan_out`` are 73 bits wide (specification 6).
      - Sign-off ``crossings``, ``equiv`` and ``rtl`` at the top; scan shift
        simulation through every chain; floorplan check (chains at most
-       400); hold-buffer script, scan class. Run 15: ``crossings``,
-       ``equiv`` and ``rtl`` pass, 73 chains shift, longest 272 flops.
+       400); hold-buffer script, scan class. Met (runs 15 and 23):
+       ``crossings``, ``equiv`` and ``rtl`` pass, the 16 partition and 73
+       top chains shift, longest 272 flops; scan hold buffers 0.62% of the
+       top's cell area.
 
 4. Review of the Revision
 =========================
@@ -289,7 +304,7 @@ the chain lengths were worked through and held.
        (enable held by ``test_mode``) in ``make flat-timing-bad``; on the
        partition's tree netlist all 3,874 register and gate clock pins had
        both edges in both modes. Sign-off hold in ``shift`` at FF passed
-       on the partition (run 14).
+       on the partition (run 14), and at both levels in run 23.
    * - R2
      - The clock ECO still balances on an estimate if it runs after global
        route. With the partitions at 296 to 334 ps, every top lane
@@ -302,6 +317,7 @@ the chain lengths were worked through and held.
        extracted again. The ECO runs once more if any top lane register
        lies outside 234 to 396 ps. Hold repair follows it (specification 8).
      - Insertion and skew script on the final extraction of the top,
-       within and across levels, at SS (run 15: lanes 0, 1 and 3 within
-       the window after one round; lane 2, 8 registers outside, open).
-       The script was not run at FF.
+       within and across levels, at SS, and the clock ECO's own report.
+       Met (run 23): after two rounds every top lane register lies in its
+       window (``CLOCK ECO PASS``, 0 outside). Run 15 had left 8 registers
+       of lane 2 outside. The script was not run at FF.

@@ -11,7 +11,7 @@ Quad CDR: Chip Integration Notes
 
 ``cdr_quad`` is a hard block that holds four lane partitions ``cdr_lane``,
 eight SRAMs, the register port and the neighbor's bus. The chip places 128
-copies of it. The die measures 698.98 um by 146.34 um (run 15). The block
+copies of it. The die measures 698.98 um by 146.34 um (runs 15 to 23). The block
 routes its signals on M2 to M7 and its power grid on M1 to M9, with the
 supply pins on M9. The partitions inside it use M2 to M6.
 
@@ -145,10 +145,11 @@ figures. The power and drop figures are given in the following table.
 ==============================  ==============================  ============
 Figure                          Value                           Run
 ==============================  ==============================  ============
-power, cdr_lane (workload, TT)  9.10 mW                         14
-power, cdr_quad (sign-off)      116.9 mW, SRAMs at 4 mW each    15
-static drop, cdr_lane           0.32% (limit 0.6%)              14
-static drop, cdr_quad           2.00% (limit 2.4%)              15
+power, cdr_lane (workload, TT)  9.10 mW                         23
+power, cdr_quad (sign-off)      116.85 mW, SRAMs at 4 mW each   23
+static drop, cdr_lane           0.32% (limit 0.6%)              23
+static drop, cdr_quad           1.99% VDD, 1.89% VSS            23
+                                (limit 2.4%)
 ==============================  ==============================  ============
 
 6. Test
@@ -215,22 +216,40 @@ the place of the kit's.
 
 ``make views`` builds the hand-off views of each level in
 ``build/<level>/views``, with ``<level>`` ``cdr_lane`` or ``cdr_quad``, from
-the level's final database. They are listed in the following table.
+the level's final database. ``make signoff`` builds them too. They are
+listed in the following table with the rule of ``flow/pnr.mk`` and the
+script that build each. The partition's LEF and Liberty views
+(``make abstract``) are built before the top's floorplan, since the top is
+placed, built and timed on them.
 
-===============================  ==================================================================
-File                             Contents
-===============================  ==================================================================
-<level>.gds                      layout
-<level>.lef                      abstract: outline, pins and routing obstructions
-<level>_SS.lib, _TT.lib,         timing model, one corner a session, from the final database with
-_FF.lib                          that corner's extracted parasitics
-<level>.v                        final netlist
-<level>_SS.spef, _TT.spef,       extracted parasitics of each corner
-_FF.spef
-<level>.sdc, <level>.func.sdc,   constraints of the flow and of each mode
-<level>.shift.sdc
-<level>_hold_buffers.rpt         hold-buffer area by endpoint class (crossing, macro pin, scan, port)
-===============================  ==================================================================
+===============================  ================================================  ================================================
+File                             Contents                                          Built by
+===============================  ================================================  ================================================
+<level>.gds                      layout                                            KLayout's ``def2stream.py`` from the final DEF
+                                                                                   with the kit's cell layouts (the top also takes
+                                                                                   the partition's GDS), copied from
+                                                                                   ``build/<level>/6_final.gds``
+<level>.lef                      abstract: outline, pins and routing               ``flow/pnr/abstract_lef.tcl``, one OpenROAD
+                                 obstructions                                      session on the final database
+<level>_SS.lib, _TT.lib,         timing model with each input's derate margin      ``flow/pnr/abstract_lib.tcl``, one OpenROAD
+_FF.lib                                                                            session a corner with that corner's libraries
+                                                                                   and extraction, from ``build/<level>/abstract.sdc``
+<level>.v                        final netlist                                     copied from the final stage's ``6_final.v``
+<level>_SS.spef, _TT.spef,       extracted parasitics of each corner               copied from the final stage's extraction
+_FF.spef                                                                           (``flow/pnr/final.tcl``)
+<level>.sdc, <level>.func.sdc,   constraints of the flow and of each mode, each    ``sed`` from ``constraints/``, with the flow SDC
+<level>.shift.sdc                reading on its own                                in place of the line that sources it
+<level>_hold_buffers.rpt         hold-buffer area by endpoint class (crossing,     ``scripts/sta/hold_buffers.tcl`` at FF on the
+                                 macro pin, scan, port), with its verdict          final database and extraction; the top's with the
+                                                                                   partition's FF view
+===============================  ================================================  ================================================
+
+The own checks write the same hold-buffer report for each level into
+``build/sta/hold_buffers_<level>.rpt`` (``make hold-buffers``), and the
+final stage writes ``build/<level>/reports/final_modes.rpt``: the worst
+path of each check in each sign-off mode at SS, TT and FF, timed with the
+mode's SDC on the final extraction. In run 23 it read the same worst
+paths and slacks as sign-off at both levels (``runs/23_release.rst``).
 
 The Liberty views are written with an SDC that has no ``set_driving_cell``,
 because a driving cell on a clock port would be counted into every arc and
@@ -248,7 +267,13 @@ worse than the view did. The margin comes from each input's worst path
 alone. The top's input delays count from the register nearest the mean
 arrival of its own registers, which on the views leaves out the
 partitions' registers (9.9 ps earlier than flat at ``l3_slc_vld``), so
-paths through the partitions are judged by flat timing. The mode SDCs of the
+paths through the partitions are judged by flat timing. The top's own
+Liberty views are written the same way and carry the margins of the top's
+inputs; the top they describe was built and signed off on the
+partition's views with their margins. In run 23 the largest margins were
+59.8 ps of setup (``scan_en``) and 22.8 ps of hold (``scan_in[3]``) in the
+partition's SS view, and 53.8 ps of setup and 37.1 ps of hold in the
+top's. The mode SDCs of the
 views hold the level's flow SDC in place of the line that sources it, so
 each reads on its own. The flow SDC sources the sign-off command's SDC
 procedures (``at_mean_arrival``) from its installation, so the SDCs are
@@ -257,22 +282,32 @@ read on a machine with that command.
 9. Open Items
 =============
 
-Both levels are signed off. The partition gave SIGNOFF PASS in run 20 and
-the top in run 22 (commit 12c226d), and every own check passes at both
-levels. The items in the following table remain open.
+Both levels are signed off in release 1.1. In the release run, run 23 at
+commit fef921a, ``make signoff RELEASE=1`` built both levels from an
+empty build folder and gave SIGNOFF PASS with the release bars at both
+levels (28 checks for ``cdr_lane``, 30 for
+``cdr_quad``), and every own check passed. ``signoff/pending`` is empty.
+The items in the following table remain open; none of them is a sign-off
+check.
 
 ==========================================  ==========================================  ========
 Item                                        State                                       Run
 ==========================================  ==========================================  ========
-lane mutant 3                               a shadow register's gate clock inverted,    20
+lane mutant 3                               a shadow register's gate clock inverted,    23
                                             seen only in test mode, which the
                                             specification leaves open; neither a
                                             test nor a proof
 lane mutant 27                              proved equivalent by ``make proofs-long``,  22
-                                            outside the test command (3 to 13 minutes
-                                            a proof)
-partition views                             input derates carried as margins from each  22
+                                            outside the test command (228 to 339 s a
+                                            proof)
+partition views                             input derates carried as margins from each  23
                                             input's worst path (section 8); paths
                                             through the partitions are judged flat
+                                            (flat setup +24.8 ps, hold +3.5 ps)
 SRAM figures                                estimates on the kit's views (section 7)    --
+size                                        partition 48,676 placed cells against       23
+                                            about 27,000; top 16,959 against about
+                                            14,000; 211,663 in all against about
+                                            122,000 (README, Size)
+insertion and skew at FF                    the script runs at SS only                  --
 ==========================================  ==========================================  ========

@@ -40,4 +40,6 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 20    cdr_quad   24        sign-off    +31.4 ps     --           --           +6    0         0     --           20_clean_rebuild.rst
 21    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           21_clock_eco_names.rst
 22    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           22_view_derates.rst
+23    cdr_lane   24        sign-off    +38.0 ps     +22.4 ps     0 ps         +44   0         0     6,176        23_release.rst
+23    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           23_release.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================
