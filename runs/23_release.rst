@@ -37,7 +37,8 @@ judged by one command::
    make signoff RELEASE=1 THREADS=6
 
 on a 15-core machine, the flow's stages on 8 threads and each sign-off
-run on 6. The run started at 01:06 and ended with exit status 0 at 03:35, after 2 h 29 min.
+run on 6. The run started at 01:06 and ended with exit status 0 at
+03:35, after 2 h 29 min.
 
 The stages ran in the following order and times (wall clock, from each
 stage's ``time -v`` file and the sign-off folders). The three make jobs

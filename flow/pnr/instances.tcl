@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         cdr_lane         { dict incr counts partitions }
         default {
             dict incr counts logic
-            if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+            if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
                 dict incr counts hold_buffers
             }
         }

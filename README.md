@@ -70,9 +70,9 @@ instances`, and sign-off's `placed_cells`), from run 23 at fef921a, with
 
 | Level | Placed instances | Of them hold buffers | Estimate | Ratio |
 |---|---|---|---|---|
-| `cdr_lane`, one partition | 48,676 | 3,727 | about 27,000 | 1.80 |
+| `cdr_lane`, one partition | 48,676 | 3,724 | about 27,000 | 1.80 |
 | `cdr_quad`, the top's own | 16,959 cells, 8 SRAMs | 641 | about 14,000 | 1.21 |
-| Whole block, four partitions and the top | 211,663 cells, 8 SRAMs | 15,549 | about 122,000 | 1.73 |
+| Whole block, four partitions and the top | 211,663 cells, 8 SRAMs | 15,537 | about 122,000 | 1.73 |
 
 The design is off the estimates by these factors. The partition's hclk
 update path, reciprocal and registers alone hold about 38,500 cells (run
