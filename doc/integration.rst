@@ -285,10 +285,9 @@ read on a machine with that command.
 Both levels are signed off in release 1.1. In the release run, run 23 at
 commit fef921a, ``make signoff RELEASE=1`` built both levels from an
 empty build folder and gave SIGNOFF PASS with the release bars at both
-levels (28 checks for ``cdr_lane``, 30 for
-``cdr_quad``), and every own check passed. ``signoff/pending`` is empty.
-The items in the following table remain open; none of them is a sign-off
-check.
+levels (28 checks for ``cdr_lane``, 30 for ``cdr_quad``), and every own
+check passed. ``signoff/pending`` is empty. The items in the following
+table remain open. None of them is a sign-off check.
 
 ==========================================  ==========================================  ========
 Item                                        State                                       Run
