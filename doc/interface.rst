@@ -93,10 +93,10 @@ The register port is a four-phase handshake on ``rclk``. The host raises
 raises ``rp_ack`` when the access is complete, with ``rp_rdata`` valid while
 ``rp_ack`` is high (``rp_rdata`` is 0 after a write). The host then lowers
 ``rp_req``, and the block lowers ``rp_ack``. The host raises ``rp_req`` again
-only after it has seen ``rp_ack`` low. One access is in progress at a time. ``rp_ack`` falls
-only after ``rp_req`` is low and the lane's own acknowledge has been seen
-low, and ``rp_rdata`` holds its value between accesses (0 after
-``reg_rst_n``).
+only after it has seen ``rp_ack`` low. One access is in progress at a time.
+``rp_ack`` falls only after ``rp_req`` is low and the lane's own acknowledge
+has been seen low. ``rp_rdata`` changes only on the edge on which ``rp_ack``
+rises, and to 0 on ``reg_rst_n``.
 
 3.2 Address map
 ---------------
@@ -140,34 +140,57 @@ then half 1. The holding registers reset to 0 with the lane.
 The partition's registers are listed in the following table. They are on
 ``lclk``, reset with the lane, and are reached through the ``cfg_`` port.
 
-========  ============  ======  ==========================================================
-Address   Name          Access  Fields
-========  ============  ======  ==========================================================
-0x00      CTRL          rw      [0] HOLD, [1] REACQ (write 1, reads 0), [2] COEF_COMMIT
-                                (write 1, reads 1 until done), [6:4] VAR_SHIFT (reset 3),
-                                [14:8] SCHED_END (reset 0x7F)
-0x01      STATUS        ro      [6:0] step of the last snapshot, [8] coefficient commit
-                                pending
-0x02      PHASE         ro      [19:0] phase state
-0x03      FREQ          ro      [19:0] frequency state, sign-extended to 32 bits
-0x04      BASE          ro      [15:0] baseline state, sign-extended
-0x05      TAP           ro      [15:0] tap state, sign-extended
-0x06-08   VAR_P, _B,    ro      [22:0] variance V of channels p, b, t
+========  =============  ======  ==========================================================
+Address   Name           Access  Fields
+========  =============  ======  ==========================================================
+0x00      CTRL           rw      [0] HOLD, [1] REACQ (write 1, reads 0), [2] COEF_COMMIT
+                                 (write 1, reads 1 until done), [6:4] VAR_SHIFT (reset 3),
+                                 [14:8] SCHED_END (reset 0x7F)
+0x01      STATUS         ro      [6:0] step of the last snapshot, [8] coefficient commit
+                                 pending
+0x02      PHASE          ro      [19:0] phase state
+0x03      FREQ           ro      [19:0] frequency state, sign-extended to 32 bits
+0x04      BASE           ro      [15:0] baseline state, sign-extended
+0x05      TAP            ro      [15:0] tap state, sign-extended
+0x06-08   VAR_P, _B,     ro      [22:0] variance V of channels p, b, t
           _T
-0x09-0B   VINIT_P, _B,  rw      [22:0] initial variance (reset 0x008000)
+0x09-0B   VINIT_P, _B,   rw      [22:0] initial variance (reset 0x008000)
           _T
-0x0C-0E   VFLOOR_P, _B, rw      [22:0] reciprocal input floor (reset 0x000100)
+0x0C-0E   VFLOOR_P, _B,  rw      [22:0] reciprocal input floor (reset 0x000100)
           _T
-0x0F      MON_CTRL      rw      [1:0] SRC, [7:4] DECIM (reset 0)
-0x10      WINDOW        ro      [13:0] windows since reset, modulo 2^14
-0x20-2F   COEF0[s]      rw      [15:0] c0 of segment s (shadow)
-0x30-3F   COEF1[s]      rw      [11:0] c1 of segment s (shadow), sign-extended on read
-0x40-4F   COEF2[s]      rw      [7:0] c2 of segment s (shadow)
-========  ============  ======  ==========================================================
+0x0F      MON_CTRL       rw      [1:0] SRC, [7:4] DECIM (reset 0)
+0x10      WINDOW         ro      [13:0] windows since reset, modulo 2^14
+0x20-2F   COEF0[s]       rw      [15:0] c0 of segment s (shadow)
+0x30-3F   COEF1[s]       rw      [11:0] c1 of segment s (shadow), sign-extended on read
+0x40-4F   COEF2[s]       rw      [7:0] c2 of segment s (shadow)
+========  =============  ======  ==========================================================
 
 A read returns 0 in bits that the table does not name. The coefficient
 addresses read the shadow set. The shadow and active sets both reset to the
 values of ``model/recip_coef.py``.
+
+A read returns the value that the register holds just before the edge at
+which ``lane_regs`` accepts it. The registers that change without a write
+change on the ``lclk`` edges given in the following table, where C and the
+gain snapshot edge of window w are those of the specification, sections 4.6
+and 4.8.
+
+===========================  ====================================================================
+Register                     Edge
+===========================  ====================================================================
+PHASE, FREQ, BASE, TAP       C+9, with the update of window w
+VAR_P, VAR_B                 fourth edge after the gain snapshot edge of window w, with the
+                             variance formed in window w
+VAR_T                        sixth edge after the gain snapshot edge of window w
+STATUS[6:0]                  gain snapshot edge of every window
+STATUS[8], CTRL.COEF_COMMIT  rise on the edge that accepts the commit write, and fall at the gain
+                             snapshot edge that commits
+WINDOW                       reads w from the phase-0 edge of window w
+===========================  ====================================================================
+
+In window 0 and in a window whose variance restarts after a reacquire
+(specification, section 4.7), VAR_P, VAR_B and VAR_T first take ``VINIT_c``
+on the second edge after the gain snapshot edge.
 
 4.2 cfg port
 ------------
@@ -175,9 +198,10 @@ values of ``model/recip_coef.py``.
 The ``cfg_`` port is a synchronous four-phase handshake on ``lclk``. The top
 raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable;
 the partition performs the access, raises ``cfg_ack`` with ``cfg_rdata``
-valid, and holds it until it sees ``cfg_req`` low. A write takes effect on
-the edge at which ``lane_regs`` accepts it, one edge after it sees
-``cfg_req`` in its port register.
+valid, and holds it until it sees ``cfg_req`` low. ``cfg_req`` falls only
+after ``cfg_ack`` has risen. A write takes effect on the edge at which
+``lane_regs`` accepts it, one edge after it sees ``cfg_req`` in its port
+register.
 
 4.3 Monitor words
 -----------------
@@ -190,8 +214,8 @@ following table. A word is sent for window w when w is a multiple of
 SRC    Word              mon_data
 =====  ================  =====================================================================
 0      none              ``mon_vld`` stays low
-1      samples           [15:0] decisions and [63:16] errors of positions 0 to 7 of the port
-                         register at phase 0 of window w
+1      samples           [15:0] decisions and [63:16] errors of positions 0 to 7 of the word
+                         that the port register holds after the phase-0 edge of window w
 2      window sums       [17:0] Zp, [32:18] Zb, [49:33] Zt, [63:50] window number mod 2^14
 3      states            [19:0] phase, [39:20] freq, [51:40] base[15:4], [63:52] tap[15:4],
                          after the update of window w
@@ -211,13 +235,13 @@ Address   Name          Access  Fields
 ========  ============  ======  ==========================================================
 
 While ``ARM`` is 1, each monitor word is written to the monitor SRAM at the
-next entry, which then advances by one. With ``WRAP`` at 0, capture stops
-when entry 255 has been written and ``full`` is set. With ``WRAP`` at 1 the
-entry wraps to 0 and ``full`` is set at the first wrap. Capture runs while
-``ARM`` is 1 and either ``WRAP`` is 1 or ``full`` is 0. When capture stops
-full, the next entry reads 0 and ``full`` reads 1 (``MCAP_STATUS`` =
-0x100). A write that sets ``ARM`` from 0 to 1 clears the entry and
-``full``. A write of ``ARM`` = 1 while it is already 1 clears nothing.
+next entry, which then advances by one. With ``WRAP`` at 1 the entry wraps
+to 0 and ``full`` is set at the first wrap. Capture runs while ``ARM`` is 1
+and either ``WRAP`` is 1 or ``full`` is 0. With ``WRAP`` at 0, capture stops
+after entry 255 with ``MCAP_STATUS`` = 0x100. Setting ``WRAP`` to 0 after a
+wrap stops capture with the next entry kept and ``full`` at 1, which shows
+where the oldest word lies. A write that sets ``ARM`` from 0 to 1 clears the
+entry and ``full``. A write of ``ARM`` = 1 while it is already 1 clears nothing.
 
 6. Collisions and Resets
 ========================
@@ -250,11 +274,11 @@ Lane reset after the lane has acknowledged      The access completes with the da
                                                 the reset. The lane's read-data register and its
                                                 acknowledge flip-flop are not reset.
 reg_rst_n during an access                      The request is dropped. The lane completes an
-                                                access that it had already seen, or none, and
-                                                does not acknowledge an access whose request
-                                                fell. The address and data registers of the
-                                                handshake are not reset, so the lane never sees
-                                                them change while the request is high. The
+                                                access that it had already seen, or none. The
+                                                block raises no ``rp_ack`` for an access whose
+                                                ``rp_req`` fell. The address and data registers of
+                                                the handshake are not reset, so the lane never
+                                                sees them change while the request is high. The
                                                 register port raises no request to a lane whose
                                                 acknowledge is still high.
 Access in the first cycle after a reset ends    Accepted and performed normally.

@@ -166,11 +166,12 @@ k0+8        yes        first edge at which ``hclk`` logic runs; phase 0 of
 From k0+2 on, the gate passes the edges k0+2n only. The window phase counter
 of ``window_acc`` is released from the ``hclk`` synchronizer's third stage,
 so that every window starts on an ``hclk`` edge. Slicer words captured
-before edge k0+8 belong to no window and are discarded.
+before edge k0+8 belong to no window and enter no sum, but the last valid one
+gives the previous symbol of window 0's first valid word.
 
 The partition's ``cfg_`` port gives no acknowledge while the ``lclk`` logic is
-in reset. Every partition output port holds its reset value until the first
-update after reset.
+in reset. The ``afe_`` ports hold 0 until the first update after reset loads
+them.
 
 3.4 Reset of the neighbor's bus
 -------------------------------
@@ -208,8 +209,8 @@ otherwise holds the last valid word. Only valid words contribute to the
 window sums. Positions 0 to N-1 enter the sums, and positions N to 46 are
 not used. The previous symbol of position 0 is position 47 of the previous
 valid word for every N, so position 47 is registered although it enters no
-sum when N is below 48. After a lane reset the previous symbol is taken as
-code 0 with error 0.
+sum when N is below 48. The first valid word after a lane reset takes code 0
+with error 0 as its previous symbol.
 
 4.2 Detectors
 -------------
@@ -255,13 +256,13 @@ bounds are given in section 5.
 (Zb) and t (Zt). V is 23 bits unsigned. With q = floor(Z * Z / 1024) and
 ``>>>`` an arithmetic shift right (rounding toward minus infinity)::
 
-    V(0)   = VINIT_c
-    V(w+1) = V(w) + ((q(w) - V(w)) >>> alpha)
+    V(0) = VINIT_c
+    V(w) = V(w-1) + ((q(w-1) - V(w-1)) >>> alpha)      w >= 1
 
-where ``alpha`` is ``CTRL.VAR_SHIFT`` (0 to 7) and the difference is taken
-in 25 bits. q fits in 23 bits for N up to 48, where \|Zp\| <= 72,576. A
-reacquire (section 4.7) replaces V(w-1) of the window at which it applies by
-``VINIT_c``.
+where ``alpha`` is the ``CTRL.VAR_SHIFT`` value (0 to 7) that applies to
+window w (section 4.6) and the difference is taken in 25 bits. q fits in 23
+bits for N up to 48, where \|Zp\| <= 72,576. A reacquire (section 4.7)
+replaces V(w-1) of the window at which it applies by ``VINIT_c``.
 
 4.5 Reciprocal
 --------------
@@ -299,7 +300,8 @@ with channel c = p for ``g_phase`` and ``g_freq``, b for ``g_base``, t for
 ``g_tap``. The gain of window w, K(w), uses the gain word, the coefficients
 and the variance V(w-1) as they stand at the gain snapshot edge of window w
 (phase 4 of window w), that is the variance known at the start of window w.
-V(-1) is VINIT. The reciprocal and the normalization therefore run while
+After a lane reset, V(-1) is VINIT_c as it stands at the gain snapshot edge
+of window 0. The reciprocal and the normalization therefore run while
 window w is still being summed, and stay out of the loop.
 
 The update of window w, with sat14 a saturation to -8,192 to +8,191::
@@ -324,12 +326,13 @@ The phase interpolator turns through 256 codes per unit interval, so the
 phase state wraps modulo 2^20. The frequency, baseline and tap states
 saturate.
 
-The settings ``HOLD``, ``VAR_SHIFT``, ``VFLOOR_c`` and the active
-coefficients are taken at the gain snapshot edge of window w and apply to
-everything computed for window w: K(w), the update of window w and V(w+1).
-A write accepted at phase 0 to 3 of window n therefore applies from window
-n, and one accepted at phase 4 to 7 from window n+1. ``HOLD`` also stops
-the frequency term of the phase update.
+The settings ``HOLD``, ``VAR_SHIFT``, ``VFLOOR_c``, ``MON_CTRL`` and the
+active coefficients are taken at the gain snapshot edge of window w and
+apply to everything computed for window w: K(w), the update of window w,
+V(w), the variance formed from q(w-1) after that edge, and the monitor word
+of window w (section 4.9). A write accepted at phase 0 to 3 of window n
+therefore applies from window n, and one accepted at phase 4 to 7 from
+window n+1. ``HOLD`` also stops the frequency term of the phase update.
 
 4.7 Gain schedule
 -----------------
@@ -340,16 +343,17 @@ the partition's port register on that edge), the read data enters the
 partition's ``gt_rdata`` port register at phase 2, and the gain snapshot
 takes it at phase 4. The entry read for window 0 is 0, and the entry of each
 following window is min(previous + 1, ``SCHED_END``), so the schedule
-advances once per update up to its programmed end.
+advances once per update up to its programmed end. Each read uses
+``SCHED_END`` as it stands before the edge that issues it.
 
 A write of 1 to ``CTRL.REACQ`` restarts the schedule. Let the write be
 accepted by ``lane_regs`` at window phase q of window n. The entry-0 read is
-issued at once, on the next edge. Step 0 applies from the first window whose
-gain snapshot edge comes at least four ``lclk`` edges after the accepting
-edge: window n for q = 0, window n+1 for q = 1 to 7. The steps of the
-following windows are 1, 2 and so on, up to ``SCHED_END``. The variance of
-every channel restarts from ``VINIT_c`` at that same snapshot (section 4.4).
-The states are not changed.
+issued at once, on the next edge. The partition reads the gain SRAM at no
+other time. Step 0 applies from the first window whose gain snapshot edge
+comes at least four ``lclk`` edges after the accepting edge: window n for
+q = 0, window n+1 for q = 1 to 7. The steps of the following windows are 1,
+2 and so on, up to ``SCHED_END``. The variance of every channel restarts from
+``VINIT_c`` at that same snapshot (section 4.4). The states are not changed.
 
 4.8 Code mapping and loop latency
 ---------------------------------
@@ -406,8 +410,8 @@ Quantity           Width       Reason
 =================  ==========  ======================================================
 D(k), e(k)         3, 6        port format
 a(k)               8 signed    \|e D\| <= 96, exact
-t(k)               9 signed    <= 189, exact
-T                  15 signed   \|T\| <= 24 x 189 = 4,536, exact up to 48 positions
+t(k)               9 signed    \|t\| <= 192, exact
+T                  15 signed   \|T\| <= 4,536, exact up to 48 positions
 A                  14 signed   \|A\| <= 24 x 96 = 2,304, exact up to 48 positions
 B                  12 signed   \|B\| <= 24 x 32 = 768, exact up to 48 positions
 Zp                 18 signed   \|Zp\| <= 8 x 4,536 = 36,288, exact up to 48 positions
@@ -424,6 +428,11 @@ dp .. dh           14 signed   step bound of 2 interpolator codes
 phase, freq        20, 20      4,096 counts an interpolator code
 base, tap          16, 16      8-bit trims with 8 bits of fraction
 =================  ==========  ======================================================
+
+A single term t(k) reaches 192, for example with e(k) = e(k-1) = -32,
+D(k-1) = -3 and D(k) = +3. Adjacent terms share a symbol, so not every term
+can reach 192. A search over the previous symbol and every symbol sequence
+gives the largest \|T\| as 4,536 for 24 positions and 9,072 for 48.
 
 The budget is computed by ``model/budget.py``, which measures the error of
 each rounding stage against the exact result over random and boundary

@@ -30,16 +30,16 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 11    cdr_lane   24        sign-off    +27.0 ps     --           0 ps         +11   0         0     6,276        11_lane_rerun.rst
 12    cdr_quad   24        sign-off    -178 ps      --           --           -131  0         0     2,871        12_top_second_pass.rst
 13    cdr_quad   24        global rt.  -41.3 ps     --           --           --    0         --    2,792        13_top_revision_placement.rst
-14    cdr_lane   24        sign-off    +38.0 ps     +22.4 ps     0 ps         +44   0         0     6,176        14_lane_clock_gate.rst
+14    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        14_lane_clock_gate.rst
 15    cdr_quad   24        sign-off    -65.5 ps     --           --           -82   0         0     --           15_top_revision.rst
 16    cdr_quad   24        sign-off    -72.3 ps     --           --           -64   0         0     --           16_top_closure.rst
-17    cdr_lane   24        sign-off    +38.0 ps     +22.4 ps     0 ps         +44   0         0     6,176        17_lane_rebuild.rst
+17    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        17_lane_rebuild.rst
 18    cdr_quad   24        sign-off    -23.0 ps     --           --           +2    0         --    --           18_top_eco_corners.rst
 19    cdr_quad   24        sign-off    +33.1 ps     --           --           +3    0         0     --           19_top_fenced_sync.rst
-20    cdr_lane   24        sign-off    +38.0 ps     +22.4 ps     0 ps         +44   0         0     6,176        20_clean_rebuild.rst
+20    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        20_clean_rebuild.rst
 20    cdr_quad   24        sign-off    +31.4 ps     --           --           +6    0         0     --           20_clean_rebuild.rst
 21    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           21_clock_eco_names.rst
 22    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           22_view_derates.rst
-23    cdr_lane   24        sign-off    +38.0 ps     +22.4 ps     0 ps         +44   0         0     6,176        23_release.rst
+23    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        23_release.rst
 23    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           23_release.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================
