@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth ci check-bench check-early clean
+.PHONY: all synth ci check-bench check-early check-faults clean
 
 all: synth
 
@@ -94,13 +94,70 @@ check-early-cdr_quad: build/cdr_quad/1_synth.v
 # Runs every check even after one fails, and fails if any did. Three jobs
 # of THREADS cores each keep the checks of both levels and the partition's
 # flow side by side.
+#
+# The faults check copies the project and its build folder, so it runs
+# after the others, when nothing is writing to build/.
 ci:
+	status=0; \
 	$(MAKE) -k -j 3 --output-sync=target check-bench-cdr_lane check-bench-cdr_quad \
 	  check-early check-floorplan-cdr_lane check-floorplan-bad check-sdc-bad \
-	  scan-shift-bad reset-x-bad sta-checks-bad proofs proofs-bad
+	  scan-shift-bad reset-x-bad sta-checks-bad proofs proofs-bad bench-extra || status=1; \
+	$(MAKE) check-faults || status=1; \
+	exit $$status
+
+# Each [[fault]] of a level planted in a copy of the project, where the
+# test that it names must fail
+check-faults: $(addprefix check-faults-,$(LEVELS))
+
+check-faults-%:
+	signoff run signoff/$*.toml --only faults -j $(THREADS) --out build/signoff_ci/$*.faults
 
 clean:
 	rm -rf build/cdr_lane build/cdr_quad build/signoff_ci $(STAMPS)
+
+# ======================================================================
+# Extra bench, run directly
+# ======================================================================
+
+# The [[extra_bench]] entries of the top's sign-off configuration are run
+# by sign-off's coverage and mutants checks, but its faults check takes no
+# extra bench into its bench check. This target builds and runs each of
+# them with Verilator on the RTL, with the plusargs of the configuration,
+# with +period_ns of the design's first clock added last as sign-off
+# does, and fails unless every run prints BENCH PASS and no BENCH FAIL. The
+# faults check of signoff/cdr_quad.toml plants its faults under it.
+EXTRA_DIR    := build/bench_extra
+EXTRA_CONFIG := signoff/cdr_quad.toml
+EXTRA_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+EXTRA_CELLS  := tests/bench/cells.v sim/fakeram7_128x64.v sim/fakeram_256x64.v
+EXTRA_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
+
+# One line per bench: TOP FILES... ; then one line per run: TOP PLUSARGS
+extra_benches = python3 -c 'import sys, tomllib; \
+  [print(b["top"], " ".join(b["files"])) for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", [])]' $(EXTRA_CONFIG)
+extra_runs = python3 -c 'import sys, tomllib; \
+  [print(b["top"], p) for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) for p in b["plusargs"]]' $(EXTRA_CONFIG)
+
+.PHONY: bench-extra
+
+bench-extra:
+	rm -rf $(EXTRA_DIR) && mkdir -p $(EXTRA_DIR)
+	test -n "$$($(extra_benches))" || { echo "bench-extra: no [[extra_bench]] in $(EXTRA_CONFIG)"; exit 1; }
+	$(extra_benches) | while read -r top files; do \
+	  verilator $(EXTRA_FLAGS) -j $(THREADS) --Mdir $(EXTRA_DIR)/$$top --top-module $$top -o bench \
+	    $(EXTRA_CELLS) $(QUAD_FILES) $$files > $(EXTRA_DIR)/$$top.build.log 2>&1 \
+	    || { tail -n 30 $(EXTRA_DIR)/$$top.build.log; exit 1; }; \
+	done
+	status=0; $(extra_runs) | { while read -r top plusargs; do \
+	  log=$(EXTRA_DIR)/$$top.$$(echo $$plusargs | tr -c 'A-Za-z0-9=+.\n' _).log; \
+	  timeout 300 $(EXTRA_DIR)/$$top/bench $$plusargs +period_ns=$(EXTRA_PERIOD) > $$log 2>&1 || true; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$top $$plusargs"; \
+	  else \
+	    grep 'BENCH FAIL' $$log | head -n 5; echo "FAIL $$top $$plusargs ($$log)"; status=1; \
+	  fi; \
+	done; exit $$status; }
 
 # ======================================================================
 # Proofs of equivalent mutants

@@ -107,3 +107,18 @@ reason = "loaded before the acknowledge rises and held until the request falls"
 workload = "test=workload"
 from_ns  = "sustained_start_ns"
 to_ns    = "sustained_end_ns"
+
+# ======================================================================
+# Benches and faults
+# ======================================================================
+
+# The SRAM holding registers' reset at the top's ports, from a random start
+[[extra_bench]]
+top      = "cdr_quad_hold_tb"
+files    = ["tests/bench/cdr_quad_hold_tb.sv"]
+plusargs = ["+seed=1 +verilator+rand+reset+2 +verilator+seed+7"]
+
+[[fault]]
+patch   = "tests/faults/write_hold_reset.patch"
+command = "make bench-extra"
+says    = "FAIL cdr_quad_hold_tb"
