@@ -106,8 +106,11 @@ ci:
 	exit $$status
 
 # Each [[fault]] of a level planted in a copy of the project, where the
-# test that it names must fail
-check-faults: $(addprefix check-faults-,$(LEVELS))
+# test that it names must fail. Only the top lists faults, and a run with
+# nothing to judge fails.
+FAULT_LEVELS := cdr_quad
+
+check-faults: $(addprefix check-faults-,$(FAULT_LEVELS))
 
 check-faults-%:
 	signoff run signoff/$*.toml --only faults -j $(THREADS) --out build/signoff_ci/$*.faults

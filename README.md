@@ -158,9 +158,9 @@ The test command is `.ci/run` (it checks the tools and runs `make ci`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, the floorplan check, the proofs of equivalent mutants, and the bad cases of every own check and proof, the second bench (`make bench-extra`), then the faults check of both levels (`make check-faults`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, the floorplan check, the proofs of equivalent mutants, and the bad cases of every own check and proof, the second bench (`make bench-extra`), then the top's faults check (`make check-faults`) |
 | `make bench-extra` | builds the top's second bench with Verilator on the RTL and runs it with the plusargs of its `[[extra_bench]]` entry in `signoff/cdr_quad.toml`; fails unless each run prints BENCH PASS and no BENCH FAIL |
-| `make check-faults` | the sign-off command's faults check of both levels: each `[[fault]]` in `tests/faults` planted in a copy of the project, where the test that it names must fail |
+| `make check-faults` | the sign-off command's faults check of the top, the one level that lists faults: each `[[fault]]` in `tests/faults` planted in a copy of the project, where the test that it names must fail |
 | `make signoff THREADS=6` | both levels from their RTL to GDS, the partition first with its views; the sign-off command on each level, the partition's beside the top's build; the own checks beside the top's sign-off; three jobs at a time, flow stages on 8 threads, each sign-off on `THREADS` |
 | `make signoff RELEASE=1 THREADS=6` | the same, with the sign-off command's release bars (`--release`) on both levels |
 | `make build/cdr_lane/6_final.gds abstract` | the partition to GDS and the views that the top is built on |
