@@ -42,4 +42,6 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 22    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           22_view_derates.rst
 23    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        23_release.rst
 23    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           23_release.rst
+24    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        24_holding_bench.rst
+24    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           24_holding_bench.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================

@@ -24,8 +24,13 @@ under Status. The commits after fef921a add the layout pictures, the
 instance counts and the run record, and make the final stage read its
 flow SDC after the extraction, which changes only that stage's summary
 report (the final database and DEF stay byte for byte the same, run 23),
-and add a bench of the SRAM holding registers' reset, with no RTL
-changed.
+and add a second bench of the top for the SRAM holding registers' reset
+and a fault that it catches, with no RTL changed. Run 24
+(`runs/24_holding_bench.rst`) judged both levels again with the release
+bars on 7b4f283, which has that bench and fault, on a build of the same
+flow inputs: SIGNOFF PASS for `cdr_lane` (28 checks) and `cdr_quad` (31
+checks, the faults check added), with the figures of run 23, and every
+own check passed.
 
 ## Targets and results
 
@@ -118,6 +123,15 @@ Open, with the reason:
   (interface document, section 3.3). With that reset removed from
   `rtl/top/lane_bridge.sv` as a trial, every run of both benches still
   passed; no test was added for it.
+- `make signoff` orders the top's sign-off after the partition's only
+  through the top's build. With both levels already built, both sign-off
+  runs start together, and the top's power and levels checks read the
+  partition's sign-off folder while it is being rewritten. In run 24 a
+  partition run started by hand beside the top's gave that fault: the
+  top's power check counted no partition (80.463 mW) and its levels check
+  found no partition run. The second `make signoff` of run 24 started both
+  runs together, and the top's run was stopped by hand. With both levels
+  built, run the partition's sign-off first.
 - Mutants: lane survivor 3 (a shadow register's gate clock inverted) has
   neither a killing test nor a proof. It differs only in test mode, where
   the specification leaves the hclk logic open, so no test from the
