@@ -12,7 +12,8 @@ clocks and estimated parasitics, unless the stage says otherwise. Sign-off
 rows give the sign-off run's worst slack over its modes and corners. For the
 top, WNS lclk is the worst lane clock and TNS is that of fclk, its worst
 clock. Hold is the worst hold slack in ps over the corners. A dash means
-that the stage did not produce the figure.
+that the stage did not produce the figure. A bench row ran the benches
+and the test command, and no flow stage.
 
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================
 Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Hold  Overflow  DRC   Area (um2)   Record
@@ -44,4 +45,5 @@ Run   Level      DET_POS   Stage       WNS lclk     WNS hclk     TNS          Ho
 23    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           23_release.rst
 24    cdr_lane   24        sign-off    --           +22.4 ps     0 ps         +14   0         0     6,176        24_holding_bench.rst
 24    cdr_quad   24        sign-off    +35.1 ps     --           --           +4    0         0     --           24_holding_bench.rst
+25    cdr_quad   24        bench       --           --           --           --    --        --    --           25_read_holding_bench.rst
 ====  =========  ========  ==========  ===========  ===========  ===========  ====  ========  ====  ===========  ===============================

@@ -112,13 +112,23 @@ to_ns    = "sustained_end_ns"
 # Benches and faults
 # ======================================================================
 
-# The SRAM holding registers' reset at the top's ports, from a random start
+# The SRAM holding registers' reset at the top's ports, from a random start.
+# The third run repeats the first from another start: in the first, lane 2's
+# bridge starts in its read state and loads 0 from the SRAM before its reset,
+# which hides a missing read-holding reset on that lane at power-on.
 [[extra_bench]]
 top      = "cdr_quad_hold_tb"
 files    = ["tests/bench/cdr_quad_hold_tb.sv"]
-plusargs = ["+seed=1 +verilator+rand+reset+2 +verilator+seed+7"]
+plusargs = ["+seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+            "+seed=2 +monitor_first=1 +verilator+rand+reset+2 +verilator+seed+8",
+            "+seed=3 +verilator+rand+reset+2 +verilator+seed+9"]
 
 [[fault]]
 patch   = "tests/faults/write_hold_reset.patch"
 command = "make bench-extra"
 says    = "FAIL cdr_quad_hold_tb"
+
+[[fault]]
+patch   = "tests/faults/read_hold_reset.patch"
+command = "make bench-extra"
+says    = "half 1 read alone"

@@ -1,20 +1,6 @@
 // ----------------------------------------------------------------------
 // cdr_quad_hold_tb.sv     bench of the SRAM holding registers' reset
 // ----------------------------------------------------------------------
-//
-// Register accesses at the ports of cdr_quad that show the write holding
-// register of each lane (interface document, section 3.3): a write to half
-// 1 writes the SRAM word {rp_wdata, holding register}, and the holding
-// register resets to 0 with the lane. The run starts from Verilator's
-// random start (+verilator+rand+reset+2), so the flip-flops and the SRAMs
-// hold random values until the power-on reset.
-//
-// On each lane, for the gain table and the monitor SRAM:
-//   1. from power-on, half 1 written alone: the word's low half is 0;
-//   2. half 0 then half 1: the word is {half 1, half 0};
-//   3. half 0, a lane reset of 6 lclk cycles, then half 1: the low half
-//      is 0 again.
-// The slicer inputs stay idle, the neighbor's bus and scan are unused.
 
 `timescale 1ns / 1ps
 
@@ -184,6 +170,20 @@ module cdr_quad_hold_tb;
                      l, sram, addr[9] ? addr[8:1] : {1'b0, addr[7:1]}, word, after, expected));
   endtask
 
+  // Half 1 read alone, with no read of half 0 since the last reset
+  task automatic expect_half_1(int l, logic [9:0] addr, string since);
+    logic [31:0] high;
+    string       sram;
+    if (addr[9])
+      sram = "monitor";
+    else
+      sram = "gain";
+    access(l, 1'b0, addr | 10'h1, 32'd0, high);
+    if (high !== 32'd0)
+      fail($sformatf("lane %0d %s entry %02h half 1 read alone %s: %08h, expected 0",
+                     l, sram, addr[9] ? addr[8:1] : {1'b0, addr[7:1]}, since, high));
+  endtask
+
   function automatic logic [31:0] random_word();
     return {16'($urandom_range(65535, 1)), 16'($urandom_range(65535, 0))};
   endfunction
@@ -206,6 +206,8 @@ module cdr_quad_hold_tb;
     logic [9:0]  base;
     logic [31:0] low;
     logic [31:0] high;
+    bit          monitor;
+    int          monitor_first = 0;
     int          seed;
 
     if ($value$plusargs("period_ns=%f", lclk_ns))
@@ -226,38 +228,51 @@ module cdr_quad_hold_tb;
     repeat (2) @(posedge rclk);
     fclk_on = 1'b0;
 
-    // Each lane alone; the others' clocks are stopped low
+    if ($value$plusargs("monitor_first=%d", monitor_first))
+      ;
+
+    // Each lane alone; the others' clocks are stopped low. The holding
+    // registers are shared by both SRAMs of a lane, so only the SRAM taken
+    // first sees the power-on case; +monitor_first=1 takes the monitor SRAM
+    // first.
     for (int l = 0; l < LANES; l++) begin
       for (int n = 0; n < LANES; n++)
         lane_clock_on[n] = n == l;
       repeat (4) @(negedge lclk[l]);
-      for (int s = 0; s < 2; s++) begin
-        base = s ? (A_MON | 10'h0A2) : (A_GAIN | 10'h0E2);
+      for (int turn = 0; turn < 2; turn++) begin
+        monitor = (turn == 1) ^ (monitor_first != 0);
+        base    = monitor ? (A_MON | 10'h0A2) : (A_GAIN | 10'h0E2);
 
-        // 1. Half 1 alone: on the gain table the lane's first access since
-        //    power-on, on the monitor SRAM the first after step 3's reset
-        high = random_word();
-        write(l, base | 10'h1, high);
-        expect_word(l, base, {high, 32'd0}, "after a half-1 write alone");
+        // 1, 2. The lane's first accesses since power-on
+        if (turn == 0) begin
+          expect_half_1(l, base, "since power-on");
+          high = random_word();
+          write(l, base | 10'h1, high);
+          expect_word(l, base, {high, 32'd0}, "after a half-1 write alone since power-on");
+        end
 
-        // 2. Both halves
+        // 3. Both halves
         low  = random_word();
         high = random_word();
         write(l, base, low);
         write(l, base | 10'h1, high);
         expect_word(l, base, {high, low}, "after half 0 then half 1");
 
-        // 3. Half 0, a lane reset, then half 1
+        // 4, 5. Half 0, a lane reset, then half 1 read and written. The
+        //       read of step 3 left a nonzero half 1 in the read holding
+        //       register.
         low  = random_word();
-        high = random_word();
         write(l, base, low);
         lane_reset(l);
+        expect_half_1(l, base, $sformatf("after a read of half 0 with half 1 %08h, and a lane reset", high));
+        high = random_word();
         write(l, base | 10'h1, high);
         expect_word(l, base, {high, 32'd0}, $sformatf("after half 0 %08h, a lane reset and half 1", low));
       end
     end
 
-    $display("test holding seed %0d: %0.0f ns simulated, %0d failures", seed, $realtime, fail_count);
+    $display("test holding seed %0d monitor_first %0d: %0.0f ns simulated, %0d failures",
+             seed, monitor_first, $realtime, fail_count);
     if (fail_count == 0)
       $display("BENCH PASS");
     else

@@ -25,12 +25,17 @@ instance counts and the run record, and make the final stage read its
 flow SDC after the extraction, which changes only that stage's summary
 report (the final database and DEF stay byte for byte the same, run 23),
 and add a second bench of the top for the SRAM holding registers' reset
-and a fault that it catches, with no RTL changed. Run 24
+and faults that it catches, with no RTL changed. Run 24
 (`runs/24_holding_bench.rst`) judged both levels again with the release
-bars on 7b4f283, which has that bench and fault, on a build of the same
-flow inputs: SIGNOFF PASS for `cdr_lane` (28 checks) and `cdr_quad` (31
-checks, the faults check added), with the figures of run 23, and every
-own check passed.
+bars on 7b4f283, which has that bench with its checks of the write
+holding register and their fault, on a build of the same flow inputs:
+SIGNOFF PASS for `cdr_lane` (28 checks) and `cdr_quad` (31 checks, the
+faults check added), with the figures of run 23, and every own check
+passed. The checks of the read holding register and their fault came
+after 7b4f283. They change only the second bench, its runs and the
+faults in `signoff/cdr_quad.toml`, and a fault patch, which no flow stage
+reads, and were judged by the test command alone (run 25,
+`runs/25_read_holding_bench.rst`), not by a release run.
 
 ## Targets and results
 
@@ -107,22 +112,24 @@ The testbench `tb/cdr_quad_tb.sv` and its model package are locked, so
 the second bench, `tests/bench/cdr_quad_hold_tb.sv`, stands beside them
 as an `[[extra_bench]]` of the top. Outside a release, the sign-off
 command's coverage and mutants checks run it with the first bench; at a
-release the first bench binds alone. From a random start, on each lane
-and for both SRAMs, it writes half 1 alone after the power-on reset, then
-half 0 and half 1, then half 0, a lane reset and half 1, and reads each
-word back: the low half must be 0, the written half 0, and 0 again
-(interface document, section 3.3). The fault
-`tests/faults/write_hold_reset.patch`, the lane reset of the write
-holding register removed, passes every run of the first bench and fails
-the second. The faults check plants it and runs `make bench-extra`,
+release the first bench binds alone. It checks the write and the read
+holding register of each lane (interface document, section 3.3) in three
+runs, each from a random start. On each lane, on the SRAM that the run
+takes first, a read of half 1 alone after the power-on reset must return
+0, and after a write of half 1 alone the word must read back with a low
+half of 0. On both SRAMs, half 0 and half 1 are then written and the word
+read back, which leaves a nonzero upper half in the read holding
+register. Half 0 is written, the lane is reset, and a read of half 1
+alone must again return 0. Last, half 1 is written, and the word's low
+half must be 0. The second run takes the monitor SRAM first, the others
+the gain table. The faults `tests/faults/write_hold_reset.patch` and
+`tests/faults/read_hold_reset.patch` each remove the lane reset of one
+holding register. Each passes every run of the first bench and fails the
+second. The faults check plants them and runs `make bench-extra`,
 because its bench check takes no extra bench.
 
 Open, with the reason:
 
-- The bench does not check the reset of the read holding register
-  (interface document, section 3.3). With that reset removed from
-  `rtl/top/lane_bridge.sv` as a trial, every run of both benches still
-  passed; no test was added for it.
 - `make signoff` orders the top's sign-off after the partition's only
   through the top's build. With both levels already built, both sign-off
   runs start together, and the top's power and levels checks read the
@@ -173,7 +180,7 @@ The test command is `.ci/run` (it checks the tools and runs `make ci`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition through global placement, early sign-off checks of both levels, the floorplan check, the proofs of equivalent mutants, and the bad cases of every own check and proof, the second bench (`make bench-extra`), then the top's faults check (`make check-faults`) |
-| `make bench-extra` | builds the top's second bench with Verilator on the RTL and runs it with the plusargs of its `[[extra_bench]]` entry in `signoff/cdr_quad.toml`; fails unless each run prints BENCH PASS and no BENCH FAIL |
+| `make bench-extra` | builds the top's second bench with Verilator on the RTL and runs it once for each plusargs entry of its `[[extra_bench]]` in `signoff/cdr_quad.toml`; fails unless each run prints BENCH PASS and no BENCH FAIL |
 | `make check-faults` | the sign-off command's faults check of the top, the one level that lists faults: each `[[fault]]` in `tests/faults` planted in a copy of the project, where the test that it names must fail |
 | `make signoff THREADS=6` | both levels from their RTL to GDS, the partition first with its views; the sign-off command on each level, the partition's beside the top's build; the own checks beside the top's sign-off; three jobs at a time, flow stages on 8 threads, each sign-off on `THREADS` |
 | `make signoff RELEASE=1 THREADS=6` | the same, with the sign-off command's release bars (`--release`) on both levels |
